@@ -21,7 +21,7 @@ Port            What to supply
 ==============  =========================================================================================
 
 - Every flop is reset synchronously behind a two-stage synchronizer, so a reset has effect only while its clock runs.
-  Hold each reset low for at least four cycles of its own clock, with that clock running.
+  Hold each reset low for at least five cycles of its own clock, with that clock running.
 - ``rst_n`` is also the reset of the AXI slave port that serves the engine, the load sequencer's port and the partial
   sum sink, as AXI4 requires for ARESETn. Those three must be reset whenever ``rst_n`` is low.
 - The two resets may be applied alone or together. A core reset alone aborts the running layer and leaves the ring

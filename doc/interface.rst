@@ -204,14 +204,15 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted and released asynchronously. Each passes through its own two-stage
-synchronizer, so the logic behind it enters and leaves reset two cycles of its clock later. In test mode the
+synchronizer, so the logic behind it enters and leaves reset two cycles of its clock later. The core's units and
+slices take the synchronized reset through one more register each, so they enter and leave reset three cycles later. In test mode the
 synchronizers are bypassed.
 
 Core reset alone
   Aborts the running layer. All core state is cleared: the slices' caches and queues, the offset buffer, the load and
   output streams and the AXI master. The AXI slave, the load sequencer and the partial sum sink must be reset with it.
   ``m_axi_arvalid``, ``m_axi_rready``, ``psum_valid`` and ``load_ready`` are low while ``rst_n`` is low and at the first
-  three rising edges of ``clk`` after it rises, and the fourth edge can take a transfer. A reset must last at least four cycles of
+  four rising edges of ``clk`` after it rises, and the fifth edge can take a transfer. A reset must last at least five cycles of
   each running clock. Weight copies and offset banks keep their contents, but the next weight word starts a new layer without waiting. The ring keeps its registers
   and answers reads. Within about 100 ns of the core leaving reset STATUS.busy reads 0. A start whose request is in
   flight when the core reset begins is dropped.

@@ -74,8 +74,10 @@ slice's timing view gives at its ``clk`` pin.
 
 Resets are synchronous throughout, because the kit's scan flops have no asynchronous clear. ``rst_n`` and
 ``ring_rst_n`` each enter a two-stage synchronizer (``dce_reset_sync``) at the top, and ``test_mode`` bypasses both.
-The slice's ``rst_n`` is the top's synchronized core reset. Because the synchronized reset arrives two cycles after
-``rst_n`` falls, the valid and ready outputs are also forced low by the raw ``rst_n``.
+The synchronized core reset then passes through one register for each top unit and each slice, placed beside it,
+because a single net from the synchronizer to some 3,000 registers along the 432 um spine missed the clock by 140 ps
+(run record "Top placement and the core reset"). The slice's ``rst_n`` is its own copy. Because the units' reset
+arrives three cycles after ``rst_n`` falls, the valid and ready outputs are also forced low by the raw ``rst_n``.
 
 What a reset of one domain alone does is given in *Interface of guangxi-dce*, section "Resets". It is built as follows.
 

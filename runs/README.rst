@@ -16,6 +16,8 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 5      dce_top     placement    -270.4      -18.24     not run    not run   not run   25,879   --      `top_slice_boundary.rst`
 6      dce_slice   placement    -37.6       -0.098     not run    not run   not run   40,780   5,624   `top_slice_boundary.rst`
 7      dce_top     placement    -140.1      -7.50      not run    not run   not run   26,698   4,730   `top_slice_boundary.rst`
+8      dce_slice   placement    -37.6       -0.098     not run    not run   not run   40,780   5,624   `top_core_reset.rst`
+9      dce_top     placement    -45.4       -1.17      not run    not run   not run   26,916   4,511   `top_core_reset.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the

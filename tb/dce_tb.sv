@@ -60,6 +60,7 @@ module dce_tb;
   logic [7:0]   ring_in_data = '0;
   logic         ring_out_valid;
   logic [7:0]   ring_out_data;
+  logic         test_mode = 1'b0;
   logic [10:0]  scan_out;
 
   dce_top dut (
@@ -93,7 +94,7 @@ module dce_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (11'b0),
     .scan_out       (scan_out)
   );
@@ -423,8 +424,8 @@ module dce_tb;
   end
 
   // CORE RESET WINDOW
-  // The valid and ready outputs must be low at every edge from the first one at which rst_n is low until two
-  // edges after it rises.
+  // The valid and ready outputs must be low at every edge from the first one at which rst_n is low until four
+  // edges after it rises, or two in test mode.
   int core_quiet = 0;
   int first_rready_after_reset = 0;
 
@@ -437,7 +438,7 @@ module dce_tb;
       end
     end
     if (!rst_n) begin
-      core_quiet = 2;
+      core_quiet = test_mode ? 2 : 4;
     end else if (core_quiet > 0) begin
       core_quiet--;
     end
@@ -715,11 +716,13 @@ module dce_tb;
   endtask
 
   // Reset the core in the middle of a cycle, hold it, and release it a quarter period after edge C0. The first
-  // load word is offered from edge C1 and must be taken at edge C4, the first that the interface allows.
+  // load word is offered from edge C1 and must be taken at edge C5, the first that the interface allows. In test
+  // mode the two synchronizer stages are bypassed, which brings that edge forward to C3.
   task automatic core_reset(string next_layer, int hold, logic [31:0] fm_size);
     logic [31:0] value;
     int c0;
     int edge_index;
+    int first_edge = test_mode ? 3 : 5;
     #(period_ns * 0.41) rst_n = 1'b0;
     load_junk = 1;
     load_queue.delete();
@@ -739,14 +742,14 @@ module dce_tb;
     c0 = cycle;
     wait (cycle >= c0 + 5);
     edge_index = first_load_after_reset - c0 + 1;
-    if (first_load_after_reset < 0 || edge_index != 4) begin
-      fail($sformatf("core reset: first load word not taken at edge C4 (%0d)", edge_index));
+    if (first_load_after_reset < 0 || edge_index != first_edge) begin
+      fail($sformatf("core reset: first load word not taken at edge C%0d (%0d)", first_edge, edge_index));
     end else begin
       $display("core reset: first load word taken at edge C%0d", edge_index);
     end
     edge_index = first_rready_after_reset - c0 + 1;
-    if (first_rready_after_reset < 0 || edge_index != 4) begin
-      fail($sformatf("core reset: m_axi_rready not first high at edge C4 (%0d)", edge_index));
+    if (first_rready_after_reset < 0 || edge_index != first_edge) begin
+      fail($sformatf("core reset: m_axi_rready not first high at edge C%0d (%0d)", first_edge, edge_index));
     end
     #90.0;
     reg_read(8'h01, value);
@@ -953,13 +956,24 @@ module dce_tb;
     end
   endtask
 
+  // The last layer is started before the sequencer sends any of its words. It must wait for them without a read or
+  // an output word, and report busy meanwhile.
   task automatic run_partial_group();
     latency_min = 1;
     latency_max = 16;
     psum_ready_pct = 60;
     run_layer("partial_49", 1);
     run_layer("partial_11");
-    run_layer("partial_1");
+    layer("configure", "partial_1");
+    layer("start", "partial_1");
+    repeat (300) @(posedge clk);
+    if (layer_reads != 0 || layer_words != 0) begin
+      fail($sformatf("start before load: %0d reads and %0d words before the first load word", layer_reads,
+                     layer_words));
+    end
+    reg_expect(8'h01, 32'h1, 32'h1);
+    layer("load", "partial_1");
+    layer("finish", "partial_1");
   endtask
 
   task automatic run_set_conflict();
@@ -984,20 +998,23 @@ module dce_tb;
     run_layer("fill");
   endtask
 
-  // Two resets in mid-layer, after an odd and after an even number of starts, each followed by a whole layer.
+  // Resets in mid-layer, after an odd and after an even number of starts, each followed by a whole layer. The third
+  // is taken in test mode, with the core clock still at speed.
   task automatic run_core_reset();
     layer_case_t a = read_case("core_a");
     latency_min = 2;
     latency_max = 30;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       if (round == 1) run_layer("partial_1");
       layer("configure", "core_a");
       layer("load", "core_a");
       layer("start", "core_a");
       wait (layer_words >= (round == 0 ? 40 : 3));
       for (int k = 0; k < 300 && outstanding == 0; k++) @(posedge clk);
-      core_reset("core_b", round == 0 ? 12 : 90, a.regs[0]);
+      test_mode = (round == 2);
+      core_reset("core_b", round == 1 ? 90 : 12, a.regs[0]);
       expect_quiet("core reset", 300);
+      test_mode = 1'b0;
       layer("configure", "core_b");
       layer("start", "core_b");
       layer("finish", "core_b");

@@ -52,6 +52,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# KEPT REGISTERS
+# A register whose wire carries keep is one of a set of copies, such as the
+# top's reset copy for each unit, which synthesis would otherwise merge.
+yosys proc
+yosys setattr -set keep 1 a:keep w:* %i %ci1:+\$dff\[Q\] t:\$dff %i
+
 # COARSE
 # Booth multipliers, compressor trees for sums of products and parallel-prefix
 # carries: the default ripple carries alone miss the clock by 200 ps.

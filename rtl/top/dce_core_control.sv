@@ -30,7 +30,8 @@ module dce_core_control (
   logic       start_sync;
   logic       start_ack;
   logic [7:0]  out_height_last;
-  logic [15:0] size_product;
+  logic [11:0] product_low;
+  logic [11:0] product_high;
   logic [2:0]  go_delay;
 
   dce_sync u_start_sync (
@@ -73,15 +74,19 @@ module dce_core_control (
   end
 
   // PIXEL COUNT
-  // (w + 1)(h + 1) is formed as w h + w + h + 1 over two cycles.
+  // (w + 1)(h + 1) is formed as w h + w + h + 1 over two cycles, with w h
+  // taken as two 8 x 4 products in the first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      size_product <= '0;
+      product_low <= '0;
+      product_high <= '0;
       pixel_count <= '0;
       go_delay <= '0;
     end else begin
-      size_product <= out_width_last * out_height_last;
-      pixel_count <= {1'b0, size_product} + {9'd0, out_width_last} + {9'd0, out_height_last} + 17'd1;
+      product_low <= {4'd0, out_width_last} * {8'd0, out_height_last[3:0]};
+      product_high <= {4'd0, out_width_last} * {8'd0, out_height_last[7:4]};
+      pixel_count <= {5'd0, product_low} + {1'b0, product_high, 4'd0}
+                   + {9'd0, out_width_last} + {9'd0, out_height_last} + 17'd1;
       go_delay <= {go_delay[1:0], layer_start};
     end
   end

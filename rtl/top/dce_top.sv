@@ -64,6 +64,35 @@ module dce_top (
     .rst_n       (core_rst_n)
   );
 
+  // Each unit and each slice takes the core reset from a register of its own,
+  // which is placed beside it, so that no reset net spans the spine in one
+  // cycle. The copies carry keep, because synthesis merges equal registers.
+  (* keep *) logic control_rst_n;
+  (* keep *) logic load_rst_n;
+  (* keep *) logic offset_rst_n;
+  (* keep *) logic generator_rst_n;
+  (* keep *) logic axi_rst_n;
+  (* keep *) logic collector_rst_n;
+  (* keep *) logic slice_control_rst_n;
+  (* keep *) logic slice0_rst_n;
+  (* keep *) logic slice1_rst_n;
+  (* keep *) logic slice2_rst_n;
+  (* keep *) logic slice3_rst_n;
+
+  always_ff @(posedge clk) begin
+    control_rst_n <= core_rst_n;
+    load_rst_n <= core_rst_n;
+    offset_rst_n <= core_rst_n;
+    generator_rst_n <= core_rst_n;
+    axi_rst_n <= core_rst_n;
+    collector_rst_n <= core_rst_n;
+    slice_control_rst_n <= core_rst_n;
+    slice0_rst_n <= core_rst_n;
+    slice1_rst_n <= core_rst_n;
+    slice2_rst_n <= core_rst_n;
+    slice3_rst_n <= core_rst_n;
+  end
+
   dce_reset_sync u_ring_reset (
     .clk         (ring_clk),
     .test_mode   (test_mode),
@@ -118,7 +147,7 @@ module dce_top (
 
   dce_core_control u_control (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (control_rst_n),
     .start_req_async    (start_req),
     .start_config_async (start_config),
     .status_req         (status_req),
@@ -156,7 +185,7 @@ module dce_top (
 
   dce_load_demux u_load (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (load_rst_n),
     .load_valid     (load_valid),
     .load_ready     (load_ready_reg),
     .load_data      (load_data),
@@ -183,7 +212,7 @@ module dce_top (
 
   dce_offset_buffer u_offsets (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (offset_rst_n),
     .layer_reset     (layer_reset),
     .word_valid      (word_valid),
     .word_data       (word_data),
@@ -201,7 +230,7 @@ module dce_top (
 
   dce_address_generator u_generator (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (generator_rst_n),
     .layer_go        (layer_go),
     .layer_reset     (layer_reset),
     .fm_width_last   (fm_width_last),
@@ -237,7 +266,7 @@ module dce_top (
 
   dce_axi_master u_axi (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (axi_rst_n),
     .fm_base        (fm_base),
     .row_stride     (row_stride),
     .cg_stride      (cg_stride),
@@ -277,7 +306,7 @@ module dce_top (
 
   dce_psum_collector u_collector (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (collector_rst_n),
     .layer_go    (layer_go),
     .pixel_count (pixel_count),
     .slice_valid (slice_psum_valid),
@@ -294,23 +323,16 @@ module dce_top (
   assign psum_valid = psum_valid_reg & rst_n;
 
   // SLICE CONTROL REGISTERS
-  // Each slice has its own reset and start registers, so that each can be
-  // placed toward its slice and no net from the core reset crosses the die in
-  // one cycle. Synthesis must keep the four copies apart. A slice enters and
-  // leaves reset a cycle after the top, while the top's registers hold every
-  // request and ready to it low.
-  logic [3:0]  slice_rst_n;
+  // Each slice has its own start register, so that each can be placed toward
+  // its slice. The slices leave reset at the same edge as the top's units,
+  // which hold every request and ready to them low until then.
   logic [3:0]  ctl_start;
   logic [11:0] slice_hits;
   logic [11:0] slice_misses;
   logic [3:0]  slice_idle;
 
   always_ff @(posedge clk) begin
-    slice_rst_n <= {4{core_rst_n}};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!slice_control_rst_n) begin
       ctl_start <= '0;
       hits_seen <= '0;
       misses_seen <= '0;
@@ -343,7 +365,7 @@ module dce_top (
 
   dce_slice u_slice0 (
     .clk         (clk),
-    .rst_n       (slice_rst_n[0]),
+    .rst_n       (slice0_rst_n),
     .req_valid   (req_valid[0]),
     .req_ready   (req_ready[0]),
     .req_x       (req_sample[43:36]),
@@ -383,7 +405,7 @@ module dce_top (
 
   dce_slice u_slice1 (
     .clk         (clk),
-    .rst_n       (slice_rst_n[1]),
+    .rst_n       (slice1_rst_n),
     .req_valid   (req_valid[1]),
     .req_ready   (req_ready[1]),
     .req_x       (req_sample[87:80]),
@@ -423,7 +445,7 @@ module dce_top (
 
   dce_slice u_slice2 (
     .clk         (clk),
-    .rst_n       (slice_rst_n[2]),
+    .rst_n       (slice2_rst_n),
     .req_valid   (req_valid[2]),
     .req_ready   (req_ready[2]),
     .req_x       (req_sample[131:124]),
@@ -463,7 +485,7 @@ module dce_top (
 
   dce_slice u_slice3 (
     .clk         (clk),
-    .rst_n       (slice_rst_n[3]),
+    .rst_n       (slice3_rst_n),
     .req_valid   (req_valid[3]),
     .req_ready   (req_ready[3]),
     .req_x       (req_sample[175:168]),

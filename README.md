@@ -25,13 +25,13 @@ sign-off runs come next.
 | cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, a41719d |
 | cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, a41719d |
 | slice placed WNS at SS, within 5% of the period | -47 ps | -37.6 ps, TNS -0.098 ns (estimate: typical-only SRAM views) | run 6, a41719d |
-| top placed WNS at SS, within 5% of the period | -47 ps | -140.1 ps, TNS -7.50 ns (estimate) | run 7, a41719d |
+| top placed WNS at SS, within 5% of the period | -47 ps | -45.4 ps, TNS -1.17 ns (estimate) | run 9, this commit |
 | cells, slice | about 26,000 | 40,780 placed (`COLUMNS` = 2) | run 6 |
-| cells, top's own logic | about 14,000 | 26,698 placed | run 7 |
-| cells, engine | about 118,000 | 189,818 placed | runs 6 and 7 |
+| cells, top's own logic | about 14,000 | 26,916 placed | run 9 |
+| cells, engine | about 118,000 | 190,036 placed | runs 8 and 9 |
 | slice outline | 1.3:1 at 54% | 169.2 x 130.1 um core, 54.0% at floorplan | run 6 |
 | top outline | L, notch 30% of the box, channels at most 12 um | 409.3 x 432.0 um, notch 30.1%, channels 11.84 to 11.99 um | run 7 |
-| SLVT share | at most 32% of cells | 16.2% (slice), 11.5% (top) | runs 6 and 7 |
+| SLVT share | at most 32% of cells | 16.2% (slice), 10.5% (top) | runs 8 and 9 |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, top 26 and 18 | `signoff --only mutants`, a41719d |
 | setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run | -- |
 
@@ -59,8 +59,7 @@ holds the table of runs, a record of each run that decided something, and the la
 
 ## Open items
 
-- The top misses placed timing by 140 ps, on the synchronized core reset into the top's own registers and on the core
-  control's shadow registers (run 7).
+- The top's worst placed path (-45.4 ps, run 9) runs from slice 3's miss queue input to the AXI arbiter.
 - Cell counts are 1.6 to 1.9 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial placement and the choice of COLUMNS*).
 - Coverage, gate simulation, equivalence, crossings, clock trees, routing, GDS, views from the routed slice, flat
   timing, IR drop and every sign-off check after placement are not run yet. The four-state reset simulation in Icarus
