@@ -123,8 +123,8 @@ must send exactly three offset words for each output pixel of the layer, and mus
 
 Offset words are held in a buffer of 340 words (113 pixels). ``load_ready`` is low while the buffer is
 full, whatever the kind of the next word. Space is returned a group of 32 output pixels (96 words) at a time, once every sample of that group has been issued to
-its slice, so the buffer holds the oldest running group and about two and a half groups beyond it. A layer's offsets
-may be sent before or after its start command.
+its slice, so the buffer holds the oldest running group and about two and a half groups beyond it. A layer's words,
+weights and offsets alike, may be sent before or after its start command.
 
 Partial sum output
 ------------------
@@ -205,7 +205,8 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted and released asynchronously. Each passes through its own two-stage
 synchronizer, so the logic behind it enters and leaves reset two cycles of its clock later. The core's units and
-slices take the synchronized reset through one more register each, so they enter and leave reset three cycles later. In test mode the
+slices take the synchronized reset through one more register each, so they enter and leave reset three cycles later. In test mode the synchronizers are bypassed, so the valid and ready outputs are low for the first two edges after
+``rst_n`` rises and the third edge can take a transfer. In test mode the
 synchronizers are bypassed.
 
 Core reset alone
