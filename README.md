@@ -12,7 +12,7 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top after placement](runs/dce_top_place.png)
 
-*`dce_top` after placement (run 7 in the table of runs), 409.3 x 432.0 um: the spine with the eight top SRAMs on the west,
+*`dce_top` after placement (run 9 in the table of runs), 409.3 x 432.0 um: the spine with the eight top SRAMs on the west,
 the four slices, and the notch for the NPU's DMA block in orange. `runs/dce_slice_place.png` shows a slice.*
 
 **The design is not signed off.** It has been taken through placement at both levels; clock trees, routing, GDS and the
