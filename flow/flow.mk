@@ -55,6 +55,64 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# $(call backend_rules,LEVEL,PREFIX,ENV,PLATFORM_FILES): clock tree, global
+# route, detailed route, final database and GDS, for both levels. Hold is
+# repaired at SS and FF together.
+REPAIR_CORNERS := SS FF
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach master,fakeram_256x128 fakeram7_256x34 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
+
+define backend_rules
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl > $(BUILD)/$(1)/5_cts.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/$(1)/5_cts.log; exit 1)
+
+$(BUILD)/$(1)/stamps/grt: $(BUILD)/$(1)/5_cts.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/grt.tcl $$(wildcard flow/$(1)/grt.tcl) constraints/$(1).sdc)
+$(BUILD)/$(1)/6_grt.odb: $(BUILD)/$(1)/stamps/grt
+	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl > $(BUILD)/$(1)/6_grt.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/$(1)/6_grt.log; exit 1)
+
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/6_grt.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/route.tcl)
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route
+	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl > $(BUILD)/$(1)/6_route.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1)
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/final.tcl)
+$(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
+	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/$(1)/7_final.log; exit 1)
+
+# The layer table's LEF paths count from the DEF's folder, or the GDS loses its
+# vias. The tag macros have no layout in the kit, so their cells stay empty.
+$(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+		--lef-files $(KLAYOUT_LEFS) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/$$(block).lef) \
+		> $(BUILD)/$(1)/7_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/7_final.def \
+		-rd in_files="$(GDS_FILES) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)" \
+		-rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/7_gds.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/7_gds.log; exit 1)
+
+$(2)-cts: $(BUILD)/$(1)/5_cts.odb
+$(2)-grt: $(BUILD)/$(1)/6_grt.odb
+$(2)-route: $(BUILD)/$(1)/6_route.odb
+$(2)-final: $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.gds
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final
+endef
+
+# The slice's hand-off views come from its final database. VIEW_STAGE=4_place
+# gives views with wire estimates, so that the top can be built before the
+# slice is routed (CI does this).
+VIEW_STAGE ?= 7_final
+
 # $(call level_rules,LEVEL,PREFIX)
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
@@ -89,12 +147,14 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
 	$$($(1)_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/place.tcl > $(BUILD)/$(1)/4_place.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/4_place.log; exit 1)
 
-$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/4_place.odb FORCE
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
 	$$(call stamp,$$@,$$< $$($(1)_PLATFORM) $(FLOW_SCRIPTS)/views.tcl constraints/$(1).sdc)
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views
-	$$($(1)_ENV) CORNER=$$* $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 \
-		|| (tail -n 20 $(BUILD)/$(1)/views_$$*.log; exit 1)
+	$$($(1)_ENV) CORNER=$$* VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl \
+		> $(BUILD)/$(1)/views_$$*.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/views_$$*.log; exit 1)
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_SS.lib
+
+$(call backend_rules,$(1),$(2),$$($(1)_ENV),$$($(1)_PLATFORM))
 
 $(2)-synth: $(BUILD)/$(1)/1_synth.v
 $(2)-floorplan: $(BUILD)/$(1)/2_floorplan.odb

@@ -108,12 +108,15 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Fill cells are left out of the cell count, so that a routed database is
+# judged like a placed one.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     lappend cells $inst
   }
 }

@@ -29,6 +29,7 @@ set macro_halo 2.0
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustment 0.25          ;# the platform's own track reduction for global route
 set pin_layers {M4 M6}
 
 # PLACEMENT
@@ -37,6 +38,14 @@ set pin_layers {M4 M6}
 set max_wire_length 150
 set place_density 0.62              ;# local target; cells fill 54% of the free core
 set threads 4
+
+# CLOCK TREE AND REPAIR
+# Flat timing reads hold inside a block a few ps worse than the block alone,
+# so the slice keeps 10 ps of hold margin.
+set clock_port clk
+set register_tree_macros {fakeram_256x128 fakeregfile_64x64}
+set setup_margin 0
+set hold_margin 10
 
 # SCAN
 set scan_chains {{0 clk} {1 clk}}   ;# chain index on scan_in/scan_out, clock

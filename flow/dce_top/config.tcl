@@ -58,6 +58,7 @@ set memory_gap 4.0                  ;# between stacked memories, two halos
 # 250 M5 and about 150 M7 tracks beside the M7 straps.
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25          ;# the platform's own track reduction for global route
 set west_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 
@@ -79,6 +80,14 @@ set m9_strap_pitch 10.8             ;# a 16 um pad covers one or two straps of i
 set max_wire_length 150
 set place_density 0.55
 set threads 4
+
+# CLOCK TREE AND REPAIR
+# The SRAMs hang on the register tree. The slices stay on the tree builder's
+# macro tree, which is balanced to the insertion delay of their timing views.
+set clock_port clk
+set register_tree_macros {fakeram_256x128 fakeram7_256x34}
+set setup_margin 0
+set hold_margin 5
 
 # SCAN
 set scan_chains {{8 clk} {9 clk} {10 ring_clk}} ;# chain index on scan_in/scan_out, clock

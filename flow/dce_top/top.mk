@@ -32,6 +32,9 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/power_sources.toml flow/
 top-power-sources: $(TOP_DIR)/power_sources.toml
 	cp $< flow/dce_top/power_sources.toml
 
+BLOCKS_dce_top := dce_slice
+$(eval $(call backend_rules,dce_top,top,$(TOP_ENV),$(TOP_CONFIG) flow/scripts/platform.tcl))
+
 top-place: $(TOP_DIR)/4_place.odb top-check-floorplan
 
 top-synth: $(TOP_DIR)/1_synth.v

@@ -6,19 +6,28 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $threads
 
 # LIBERTY
-# One corner a session: SS unless CORNER names TT or FF. Cell libraries come
-# first, so that the SDC is read in their units (ps, fF).
+# One corner a session, SS unless CORNER names TT or FF, except in the stages
+# that repair hold, which load SS and FF together through CORNERS. Cell
+# libraries come first, so that the SDC is read in their units (ps, fF).
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 source $platform/liberty_suppressions.tcl
 set lib_dir $platform/lib/NLDM
-foreach vt $vt_list {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
+foreach lib_corner $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$corner_args [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach master $macro_masters {
-  read_liberty [expr {[file exists $lib_dir/$master.lib] ? "$lib_dir/$master.lib" : "$build/../$master/${master}_$corner.lib"}]
+  foreach master $macro_masters {
+    set view [expr {[file exists $lib_dir/$master.lib] ? "$lib_dir/$master.lib" : "$build/../$master/${master}_$lib_corner.lib"}]
+    read_liberty {*}$corner_args $view
+  }
 }
 
 set primary [lindex $vt_list 0]

@@ -1,15 +1,28 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-read_db $build/4_place.odb
+set view_odb [expr {[info exists ::env(VIEW_ODB)] ? $::env(VIEW_ODB) : "$build/4_place.odb"}]
+read_db $view_odb
 
 # The timing model is written without the SDC's driving cells, which
 # write_timing_model would fold into every arc.
 set ::SIGNOFF_MODE func
 set ::timing_model_view 1
+set ::clock_tree_built [expr {[string match *7_final* $view_odb]}]
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed level is extracted with the kit's rules. A placed one, used by the
+# top before the slice is routed, has wire estimates.
+if {$::clock_tree_built} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/${top}_$corner.spef
+  read_spef $build/${top}_$corner.spef
+} else {
+  source $platform/setRC.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,145 @@
+source [file join [file dirname [info script]] platform.tcl]
+set scripts [file dirname [info script]]
+
+proc log_step {name} {
+  puts [format "step: %-24s %6.0f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+}
+set stage_start [clock milliseconds]
+
+read_db $build/4_place.odb
+set block [ord::get_db_block]
+
+source $scripts/constraints.tcl
+set_dont_use $dont_use
+
+# MACRO CLOCK PINS
+# Left on the clock net, the SRAMs get a tree of their own and are clocked
+# well ahead of the registers that they talk to, which costs hold buffers on
+# every macro input. They are taken off the net for the tree and get buffers
+# on the register tree afterwards.
+set clock_net [$block findNet $clock_port]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] in $register_tree_macros} {
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off $clock_port: [llength $macro_clock_pins]"
+
+# CLOCK TREE
+# The platform's clock wire estimate is M3's resistance, 2.5 times M5's, on
+# which the tree's upper levels are routed.
+set_wire_rc -clock -layer M5
+set clock_buffers [lmap size {4 8 12 16f} {string cat BUFx$size _ASAP7_75t_ $primary}]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$primary -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+log_step clock_tree
+
+# Each macro gets a clock buffer of its own, driven by the net that feeds
+# the closest register leaf buffer, so that it sees the registers' latency. On
+# the leaf net itself, the macro pins' load slowed the leaf by 60 ps.
+proc buffered_from {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+set leaf_buffers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {![string match clknet_* [$net getName]] || $driver eq "NULL" || [buffered_from $net] ne $clock_port} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_buffers [$driver getInst]
+      break
+    }
+  }
+}
+puts "register leaf buffers: [llength $leaf_buffers]"
+
+set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary]
+set index 0
+foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
+  set pins {}
+  foreach iterm $macro_clock_pins {
+    if {[$iterm getInst] eq $macro} {
+      lappend pins $iterm
+    }
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts "[$macro getName]: [llength $pins] clock pins on clkbuf_macro_$index, fed from [$feed getName]"
+  incr index
+}
+repair_clock_nets
+detailed_placement
+log_step macro_clocks
+
+# REPAIR WITH THE TREE
+# The SDC is read again with the tree built, so that the port budgets count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $scripts/constraints.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+log_step repair_setup
+
+# Hold is repaired with scan_en left free, so that the chains' shift paths
+# are repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+log_step repair_hold
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+log_step detailed_placement
+
+# REPORTS
+estimate_parasitics -placement
+set timing_report $reports/cts_timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_clock_skew >> $timing_report
+report_clock_latency >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area
+
+write_db $build/5_cts.odb

@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] platform.tcl]
+set scripts [file dirname [info script]]
+set level_dir [file dirname $::env(CONFIG)]
+
+proc log_step {name} {
+  puts [format "step: %-24s %6.0f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+}
+set stage_start [clock milliseconds]
+
+read_db $build/5_cts.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $scripts/constraints.tcl
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+# Clock nets stay off M2 and M3, where the cells' pins crowd them.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {[file exists $level_dir/grt.tcl]} {
+  source $level_dir/grt.tcl
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+log_step global_route
+
+# REPAIR ON ROUTED PARASITICS
+# Each repair is followed by an incremental route of the nets that it changed.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+log_step repair
+
+# REPORTS
+estimate_parasitics -global_routing
+set timing_report $reports/grt_timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_clock_skew >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_design_area
+
+write_guides $build/6_grt.guide
+write_db $build/6_grt.odb
