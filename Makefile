@@ -5,11 +5,13 @@ ROOT := $(CURDIR)
 BUILD := build
 
 help:
-	@echo "targets: test bench model slice-place top-place signoff ci"
+	@echo "targets: test bench model slice-place slice-final top-place top-final signoff ci"
 
 -include tb/bench.mk
+-include tb/own_sims.mk
 -include verif/murphi/model.mk
 -include flow/flow.mk
+-include flow/checks/checks.mk
 
 .PHONY: help
 
@@ -22,3 +24,16 @@ ci:
 test: ci
 
 .PHONY: ci test
+
+# SIGN-OFF
+# Every level from its sources to GDS, the slice's hand-off views from its
+# final database, then the whole sign-off at each level and the project's own
+# checks. It takes hours and runs outside CI.
+SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing targets
+
+signoff: slice-final slice-views top-final
+	signoff run signoff/dce_slice.toml -j 6
+	signoff run signoff/dce_top.toml -j 6
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS)
+
+.PHONY: signoff
