@@ -67,9 +67,11 @@ and FF (0.77 V, 0 C), with 28 ps of setup and 8 ps of hold uncertainty on every 
 and late on cells and nets, and 10% on the SRAM macros, whose only views are typical. Every SRAM timing figure in this
 document therefore is an estimate.
 
-Each level has one tree for ``clk``, and the top has a second for ``ring_clk``. The SRAM clock pins are joined to the
-register tree after it is built, rather than placed on a separate macro tree, to avoid clocking an SRAM well ahead of
-the registers around it and the hold buffers that follow. The top balances its tree to the clock latency that the
+Each level has one tree for ``clk``, and the top has a second for ``ring_clk``. The SRAM clock pins are taken off the
+clock net while the tree is built, rather than left to a separate macro tree, to avoid clocking an SRAM well ahead of
+the registers around it and the hold buffers that follow. Each SRAM then gets a clock buffer of its own, fed from the
+net that drives the nearest leaf buffer of the register tree. Hold is repaired at SS and FF together, with
+``scan_en`` left free, so that the shift paths of the scan chains are repaired with the functional ones. The top balances its tree to the clock latency that the
 slice's timing view gives at its ``clk`` pin.
 
 Resets are synchronous throughout, because the kit's scan flops have no asynchronous clear. ``rst_n`` and
