@@ -34,6 +34,6 @@ SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing targets
 signoff: slice-final slice-views top-final
 	signoff run signoff/dce_slice.toml -j 6
 	signoff run signoff/dce_top.toml -j 6
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS)
+	$(MAKE) -k SCAN_NETLIST=7_final.v $(SIGNOFF_OWN_CHECKS)
 
 .PHONY: signoff

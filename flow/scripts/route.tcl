@@ -12,8 +12,10 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+# Detailed routing is the longest stage, so it gets eight threads, a fixed
+# count that keeps its result repeatable.
+set_thread_count 8
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 log_step detailed_route
 
 # The kit's LEF carries no antenna rules, so this is expected to find nothing.
