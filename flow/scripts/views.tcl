@@ -7,13 +7,14 @@ read_db $view_odb
 # write_timing_model would fold into every arc.
 set ::SIGNOFF_MODE func
 set ::timing_model_view 1
-set ::clock_tree_built [expr {[string match *7_final* $view_odb]}]
+set stage [file rootname [file tail $view_odb]]
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $::env(SDC)
 
 # PARASITICS
 # A routed level is extracted with the kit's rules. A placed one, used by the
 # top before the slice is routed, has wire estimates.
-if {$::clock_tree_built} {
+if {$stage eq "7_final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/${top}_$corner.spef

@@ -42,8 +42,12 @@ sign-off runs come next.
 | `make test` (same as `make ci`) | the CI: `signoff` function checks (lock, design, bench, mutants) at both levels, the slice through placement with `signoff run --early`, the floorplan check and its fault test, and the top's synthesis with `signoff run --early` |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | the Murphi models of the slice's cache protocol (needs rumur, not run in CI) |
-| `make slice-place`, `make slice-views` | the slice's flow through placement, and its LEF and Liberty views |
+| `make slice-place`, `make slice-views` | the slice's flow through placement, and its LEF and Liberty views (from the final database, or from the placed one with `VIEW_STAGE=4_place`) |
 | `make top-place` | the top's flow through placement, on the slice's views |
+| `make slice-final`, `make top-final` | each level through clock tree, global and detailed routing to its final database and GDS (`*-cts`, `*-grt`, `*-route` stop earlier) |
+| `make signoff` | both levels from the sources to GDS, the slice's views from its final database, the whole `signoff run` at each level, then the project's own checks below; hours, outside CI |
+| `make scan-shift`, `make reset-x` | the scan shift simulation through every chain and the four-state reset simulation in Icarus, at both levels (`*-fault` shows each failing on a broken netlist) |
+| `make flat-timing`, `make targets` | flat timing of the top with its four slices in sta from the sign-off runs' netlists and parasitics, and the targets that sign-off does not measure (SLVT share, IR shares and their flat sum, floorplan) (`*-fault` as above) |
 | `make cases` | regenerates the bench's case files from the reference model |
 
 Tools: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under
