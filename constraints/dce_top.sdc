@@ -91,9 +91,13 @@ if {$mode eq "func"} {
 
   # Both resets are asynchronous, bounded below. Each is also given its
   # clock at zero delay, so that every endpoint behind it has one; the bound
-  # below then holds the whole path within a core cycle.
-  set_input_delay {*}$core_clock 0 [get_ports rst_n]
-  set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+  # below then holds the whole path within a core cycle. The delay is taken
+  # from the clock's edge at the port, not from the registers' mean arrival:
+  # with the tree built, a reference pin put the tree's 870 ps of latency in
+  # front of the reset's gates to the valid and ready outputs, which the
+  # bound's -ignore_clock_latency does not remove.
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 } else {
   # Every port is driven and sampled by the tester at 100 MHz, each on the
   # clock of the registers behind it.
