@@ -34,12 +34,14 @@ puts "macro clock pins taken off $clock_port: [llength $macro_clock_pins]"
 set_wire_rc -clock -layer M5
 set clock_buffers [lmap size {4 8 12 16f} {string cat BUFx$size _ASAP7_75t_ $primary}]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$primary -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 log_step clock_tree
 
-# Each macro gets a clock buffer of its own, driven by the net that feeds
-# the closest register leaf buffer, so that it sees the registers' latency. On
-# the leaf net itself, the macro pins' load slowed the leaf by 60 ps.
+# Each macro gets a clock buffer of its own, driven from the register tree two
+# levels above the closest leaf buffer, so that the macro's latency is near
+# the registers'. Hung on a leaf net, the macro pins slowed the leaf by 60 ps,
+# and fed one level above the leaf, the macros were clocked 100 ps after the
+# registers.
 proc buffered_from {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -87,6 +89,10 @@ foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     }
   }
   set feed [[$best findITerm A] getNet]
+  set upper [$feed getFirstOutput]
+  if {$upper ne "NULL" && [string match BUFx* [[[$upper getInst] getMaster] getName]]} {
+    set feed [[[$upper getInst] findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   $buffer setLocation $pin_x $pin_y

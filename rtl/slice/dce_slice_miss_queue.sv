@@ -122,24 +122,28 @@ module dce_slice_miss_queue (
   end
 
   // PROBE
+  // A line is in flight in at most one entry, so a bank's matching entry is
+  // found by OR over the entries. A priority search kept a 16-deep chain on
+  // the path from the probe into the slot release.
+  logic [3:0][DEPTH-1:0] set_hit;
+  logic [3:0][DEPTH-1:0] line_hit;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      match[b] = 1'b0;
       match_entry[b] = 4'd0;
-      match_filled[b] = 1'b0;
       match_way[b] = 2'd0;
       inflight[b] = 4'd0;
       for (int e = 0; e < DEPTH; e++) begin
-        if (used[e] & (bank[e] == probe_bank[b]) & (set[e] == probe_set[b])) begin
+        set_hit[b][e] = used[e] & (bank[e] == probe_bank[b]) & (set[e] == probe_set[b]);
+        line_hit[b][e] = set_hit[b][e] & (tag[e] == probe_tag[b]);
+        if (set_hit[b][e]) begin
           inflight[b][way[e]] = 1'b1;
-          if (tag[e] == probe_tag[b]) begin
-            match[b] = 1'b1;
-            match_entry[b] = 4'(e);
-            match_filled[b] = filled[e];
-            match_way[b] = way[e];
-          end
         end
+        match_entry[b] = match_entry[b] | ({4{line_hit[b][e]}} & 4'(e));
+        match_way[b] = match_way[b] | ({2{line_hit[b][e]}} & way[e]);
       end
+      match[b] = |line_hit[b];
+      match_filled[b] = |(line_hit[b] & filled);
     end
   end
 

@@ -66,6 +66,13 @@ module dce_slice_reorder (
   logic                       head_present;
 
   // POINTERS
+  // The count steps by a mux of precomputed values, because allocate and
+  // release arrive late in the cycle.
+  logic [4:0] count_up;
+  logic [4:0] count_down;
+
+  assign count_up = count + 5'd1;
+  assign count_down = count - 5'd1;
   assign full = (count == 5'd16);
   assign empty = (count == 5'd0);
 
@@ -81,7 +88,11 @@ module dce_slice_reorder (
       if (release_head) begin
         head <= head + 4'd1;
       end
-      count <= count + 5'(allocate) - 5'(release_head);
+      if (allocate & ~release_head) begin
+        count <= count_up;
+      end else if (release_head & ~allocate) begin
+        count <= count_down;
+      end
     end
   end
 
