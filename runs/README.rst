@@ -18,6 +18,9 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 7      dce_top     placement    -140.1      -7.50      not run    not run   not run   26,698   4,730   `top_slice_boundary.rst`
 8      dce_slice   placement    -37.6       -0.098     not run    not run   not run   40,780   5,624   `top_core_reset.rst`
 9      dce_top     placement    -45.4       -1.17      not run    not run   not run   26,916   4,511   `top_core_reset.rst`
+10     dce_slice   global rte   -160.9      -4.20      -6.1       0         not run   --       --      `slice_first_route.rst`
+11     dce_slice   global rte   -55.5       -1.67      +1.2       0         not run   --       --      `slice_first_route.rst`
+12     dce_top     placement    -384.6      -4.03      not run    not run   not run   28,142   --      `top_core_reset.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the

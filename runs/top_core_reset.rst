@@ -41,3 +41,19 @@ arbiter's selected entry (``u_axi.select_id``), -45.4 ps, with two long wires on
 the spine. It is inside the 47 ps allowed at placement, but it is the first path to watch after the clock tree.
 The pixel count's first stage is at -17.5 ps. check_floorplan passes all eight checks on run 9. The slice was
 rebuilt in run 8 with the same inputs and gave the same figures as run 6 (-37.6 ps, 40,780 cells).
+
+A register slice for each slice's misses beside the AXI arbiter was tried next, so that the wire from slice 3's
+channel to the spine would have a cycle of its own (run 12, on the slice views of run 11). It made the path worse.
+The miss queue's registers went toward slice 3 and its pop logic toward the register slice in the spine, and one
+net between them crossed to slice 3 with a single repeater:
+
+::
+
+  u_axi.g_miss[3].u_input.out_ready_reg/QN        72.4
+  pop logic, four gates                          189.6
+  wire6671/Y, 75.8 fF                            600.4
+  wire6667/A, slew 1,193.7 ps                    995.9
+  u_queue.data[0][60]_reg/D                     1250.4   slack -384.6 ps
+
+Run 12 placed with WNS -384.6 ps and TNS -4.03 ns, against -45.4 ps for run 9, and the register slice was taken out
+again. Its figures are in the table, and the run did not go on to the clock tree.

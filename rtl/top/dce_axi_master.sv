@@ -38,16 +38,10 @@ module dce_axi_master (
   localparam int AR_DEPTH = 5;
 
   // MISS INPUT REGISTERS
-  // Each slice's queue stands by its slice's pins, and a register slice per
-  // slice stands by the arbiter, so that the wire from slice 3's channel to
-  // the spine has a cycle of its own.
   wire  [3:0]  head_valid;
   logic [3:0]  head_take;
   wire  [91:0] heads;
   logic [22:0] head [4];
-  wire  [3:0]  queue_valid;
-  wire  [3:0]  queue_take;
-  wire  [91:0] queue_data;
 
   for (genvar s = 0; s < 4; s++) begin : g_miss
     dce_port_queue #(
@@ -59,20 +53,6 @@ module dce_axi_master (
       .in_valid  (miss_valid[s]),
       .in_ready  (miss_ready[s]),
       .in_data   ({miss_entry[4*s +: 4], miss_cg[3*s +: 3], miss_y[8*s +: 8], miss_x[8*s +: 8]}),
-      .out_valid (queue_valid[s]),
-      .out_ready (queue_take[s]),
-      .out_data  (queue_data[23*s +: 23])
-    );
-
-    dce_skid_buffer #(
-      .WIDTH (23)
-    ) u_stage (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .allow     (1'b1),
-      .in_valid  (queue_valid[s]),
-      .in_ready  (queue_take[s]),
-      .in_data   (queue_data[23*s +: 23]),
       .out_valid (head_valid[s]),
       .out_ready (head_take[s]),
       .out_data  (heads[23*s +: 23])
