@@ -29,7 +29,7 @@ test: ci
 # Every level from its sources to GDS, the slice's hand-off views from its
 # final database, then the whole sign-off at each level and the project's own
 # checks. It takes hours and runs outside CI.
-SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing targets
+SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing targets hash-slack
 
 signoff: slice-final slice-views top-final
 	signoff run signoff/dce_slice.toml -j 6

@@ -7,8 +7,10 @@ added S1 to S5. Every case was worked by hand from the plan and the kit's files,
 a fault with the case that shows it, and the fix that the specification and *Interface of guangxi-dce* now carry.
 
 The last column names the testbench run, model or sign-off report that covers the case. The bench runs and the
-protocol models pass on the current RTL. The sign-off reports named for R11, R12 and R14 come after routing and have
-not been run, and R13 is answered in the run records (*Slice trial placement and the choice of COLUMNS*). Runs are named as in the specification, section "Verification", and
+protocol models pass on the current RTL. R13 is answered in the run records (*Slice trial placement and the choice of
+COLUMNS*), and R14 by the slice's global route with no overflow (runs 10 and 11, *Slice: clock tree, global route and
+the probe path*). R11 and R12 are judged on the routed slice by the ir check and by ``make hash-slack``, whose results
+stand in the README. Runs are named as in the specification, section "Verification", and
 the pipeline model is the one in *Protocol model check*.
 
 .. list-table::
@@ -95,7 +97,8 @@ the pipeline model is the one in *Protocol model check*.
      - The ECO reserve of 40 ps was smaller than one XOR2 level at SS with its derate (44 to 75 ps).
      - medium
      - 80 ps on every hash to macro address path, spare XOR2x1 within 10 um of the hash.
-     - slice timing report of the hash to macro address paths at sign-off
+     - ``make hash-slack`` on the final slice (paths from the hash's input registers to the tag macros' read
+       address)
    * - R13
      - Size judged at synthesis against a target in placed cells. Hold buffers at SRAM inputs and scan hold repair add
        over 10%, about two ``COLUMNS`` steps.
