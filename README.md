@@ -39,7 +39,7 @@ sign-off runs come next.
 
 | Command | What it does |
 |---|---|
-| `make test` (same as `make ci`) | the CI: `signoff` function checks (lock, design, bench, mutants) at both levels, the slice through placement with `signoff run --early`, the floorplan check and its fault test, and the top's synthesis with `signoff run --early` |
+| `make test` (same as `make ci`) | the CI: `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice through placement with `signoff run --early`, the floorplan check and its fault test, and the top's synthesis with `signoff run --early` |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | the Murphi models of the slice's cache protocol (needs rumur, not run in CI) |
 | `make slice-place`, `make slice-views` | the slice's flow through placement, and its LEF and Liberty views (from the final database, or from the placed one with `VIEW_STAGE=4_place`) |
