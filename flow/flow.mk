@@ -91,7 +91,7 @@ $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
 
 # The layer table's LEF paths count from the DEF's folder, or the GDS loses its
 # vias. The tag macros have no layout in the kit, so their cells stay empty.
-$(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb
+$(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
 		--lef-files $(KLAYOUT_LEFS) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/$$(block).lef) \
