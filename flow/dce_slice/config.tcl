@@ -44,6 +44,7 @@ set threads 4
 # so the slice keeps 10 ps of hold margin.
 set clock_port clk
 set register_tree_macros {fakeram_256x128 fakeregfile_64x64}
+set root_fed_macros {}
 set setup_margin 0
 set hold_margin 10
 

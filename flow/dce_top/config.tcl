@@ -82,10 +82,12 @@ set place_density 0.55
 set threads 4
 
 # CLOCK TREE AND REPAIR
-# The SRAMs hang on the register tree. The slices stay on the tree builder's
-# macro tree, which is balanced to the insertion delay of their timing views.
+# The SRAMs hang on the register tree, and the slices are fed from the root
+# through buffers of their own, ahead of the top's registers by about the
+# slices' own insertion delay.
 set clock_port clk
 set register_tree_macros {fakeram_256x128 fakeram7_256x34}
+set root_fed_macros {dce_slice}
 set setup_margin 0
 set hold_margin 5
 

@@ -17,16 +17,27 @@ set_dont_use $dont_use
 # well ahead of the registers that they talk to, which costs hold buffers on
 # every macro input. They are taken off the net for the tree and get buffers
 # on the register tree afterwards.
+#
+# A hardened block's registers sit a tree of its own below its clock pin, so
+# the block is fed from the root through a buffer of its own and reaches its
+# registers about when the top's registers are clocked. Left to the tree
+# builder, the top's registers were delayed by 65 buffers to the blocks'
+# latency, behind the clock gates, which then missed their enables by 300 ps.
 set clock_net [$block findNet $clock_port]
 set macro_clock_pins {}
+set root_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] in $register_tree_macros} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] in $register_tree_macros} {
     lappend macro_clock_pins $iterm
+    $iterm disconnect
+  } elseif {[$master isBlock] && [$master getName] in $root_fed_macros} {
+    lappend root_clock_pins $iterm
     $iterm disconnect
   }
 }
-puts "macro clock pins taken off $clock_port: [llength $macro_clock_pins]"
+puts "macro clock pins taken off $clock_port: [llength $macro_clock_pins] for the register tree,\
+  [llength $root_clock_pins] for the root"
 
 # CLOCK TREE
 # The platform's clock wire estimate is M3's resistance, 2.5 times M5's, on
@@ -107,6 +118,21 @@ foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
   puts "[$macro getName]: [llength $pins] clock pins on clkbuf_macro_$index, fed from [$feed getName]"
   incr index
 }
+set index 0
+foreach iterm $root_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_block_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $clock_net
+  set net [odb::dbNet_create $block clknet_block_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_block_$index, fed from $clock_port"
+  incr index
+}
+
 repair_clock_nets
 detailed_placement
 log_step macro_clocks
