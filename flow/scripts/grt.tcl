@@ -18,10 +18,13 @@ set_dont_use $dont_use
 # Clock nets stay off M2 and M3, where the cells' pins crowd them.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set congestion_iterations 50
+set congestion_args {}
 if {[file exists $level_dir/grt.tcl]} {
   source $level_dir/grt.tcl
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose \
+  {*}$congestion_args
 log_step global_route
 
 # REPAIR ON ROUTED PARASITICS
@@ -36,7 +39,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion_args
 log_step repair
 
 # REPORTS
