@@ -56,9 +56,21 @@ names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass, and keeps the pin so that its test pins match the top's"
 
 [[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare gates for the set-hash change, inputs tied low until an ECO connects them"
+what = "unread_input"
+names = [
+  "wgt_data[16]", "wgt_data[17]", "wgt_data[18]", "wgt_data[19]", "wgt_data[20]", "wgt_data[21]",
+  "wgt_data[22]", "wgt_data[23]", "wgt_data[24]", "wgt_data[25]", "wgt_data[26]", "wgt_data[27]",
+  "wgt_data[28]", "wgt_data[29]", "wgt_data[30]", "wgt_data[31]", "wgt_data[48]", "wgt_data[49]",
+  "wgt_data[50]", "wgt_data[51]", "wgt_data[52]", "wgt_data[53]", "wgt_data[54]", "wgt_data[55]",
+  "wgt_data[56]", "wgt_data[57]", "wgt_data[58]", "wgt_data[59]", "wgt_data[60]", "wgt_data[61]",
+  "wgt_data[62]", "wgt_data[63]", "wgt_data[80]", "wgt_data[81]", "wgt_data[82]", "wgt_data[83]",
+  "wgt_data[84]", "wgt_data[85]", "wgt_data[86]", "wgt_data[87]", "wgt_data[88]", "wgt_data[89]",
+  "wgt_data[90]", "wgt_data[91]", "wgt_data[92]", "wgt_data[93]", "wgt_data[94]", "wgt_data[95]",
+  "wgt_data[112]", "wgt_data[113]", "wgt_data[114]", "wgt_data[115]", "wgt_data[116]", "wgt_data[117]",
+  "wgt_data[118]", "wgt_data[119]", "wgt_data[120]", "wgt_data[121]", "wgt_data[122]", "wgt_data[123]",
+  "wgt_data[124]", "wgt_data[125]", "wgt_data[126]", "wgt_data[127]"
+]
+reason = "with COLUMNS = 2 the MAC array reads two of the four output-channel bytes of each input channel in the weight word"
 
 # MEMORIES
 [[macro]]

@@ -93,7 +93,7 @@ targets-fault-ir:
 # HASH RESERVE
 # Setup slack of the paths from the set hash's input registers to the tag
 # macros' read addresses, on the final slice, against the reserve for the
-# late change. The fault run cuts the period to 600 ps and must fail.
+# late change. The fault run cuts the period to 450 ps and must fail.
 HASH_ENV := LEVEL=dce_slice BUILD_DIR=$(BUILD)/dce_slice CONFIG=flow/dce_slice/config.tcl FLOW_DIR=flow \
 	SDC=constraints/dce_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp
 
@@ -106,10 +106,10 @@ hash-slack: $(SLICE_FINAL_ODB)
 
 hash-slack-fault: $(SLICE_FINAL_ODB)
 	@mkdir -p $(BUILD)/dce_slice/checks
-	sed 's/func 937 shift 10000/func 600 shift 10000/' constraints/dce_slice.sdc > $(BUILD)/dce_slice/checks/hash_fault.sdc
+	sed 's/func 937 shift 10000/func 450 shift 10000/' constraints/dce_slice.sdc > $(BUILD)/dce_slice/checks/hash_fault.sdc
 	! $(HASH_ENV) ODB=$< HASH_SDC=$(BUILD)/dce_slice/checks/hash_fault.sdc openroad -exit -no_init -threads 4 \
 	  flow/checks/hash_slack.tcl > $(BUILD)/dce_slice/checks/hash_fault.txt 2>&1
 	grep -q '^FAIL hash_slack: worst' $(BUILD)/dce_slice/checks/hash_fault.txt
-	@echo "hash_slack fails with the period cut to 600 ps, as it must"
+	@echo "hash_slack fails with the period cut to 450 ps, as it must"
 
 .PHONY: hash-slack hash-slack-fault

@@ -20,6 +20,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set congestion_iterations 50
 set congestion_args {}
+set repair_at_global_route 1
 if {[file exists $level_dir/grt.tcl]} {
   source $level_dir/grt.tcl
 }
@@ -32,15 +33,17 @@ log_step global_route
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion_args
-log_step repair
+if {$repair_at_global_route} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion_args
+  log_step repair
+}
 
 # REPORTS
 estimate_parasitics -global_routing
