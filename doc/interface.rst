@@ -205,9 +205,10 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted and released asynchronously. Each passes through its own two-stage
 synchronizer, so the logic behind it enters and leaves reset two cycles of its clock later. The core's units and
-slices take the synchronized reset through one more register each, so they enter and leave reset three cycles later. In test mode the synchronizers are bypassed, so the valid and ready outputs are low for the first two edges after
-``rst_n`` rises and the third edge can take a transfer. In test mode the
-synchronizers are bypassed.
+slices take the synchronized reset through one more register each, so they enter and leave reset three cycles later.
+In test mode the synchronizers are bypassed, so the valid and ready outputs are low for the first two edges after
+``rst_n`` rises and the third edge can take a transfer. Payload outputs (data, addresses, ids and ``psum_last``) are
+undefined while their valid is low, in reset too.
 
 Core reset alone
   Aborts the running layer. All core state is cleared: the slices' caches and queues, the offset buffer, the load and
