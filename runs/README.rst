@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow from committed files, at 4 threads. Timing is setup at SS (0.63 V, 100 C) in the
-``func`` mode, with the 28 ps uncertainty, 5% derates, 10% on the SRAM macros, ideal clocks and placement parasitics.
-Hold, overflow and DRC are not measured before the clock tree and routing, so those columns read "not run". Area is
-the standard-cell area with scan flops, macros aside. Figures that rest on the SRAMs' typical-only views are estimates.
+Each row is one run of the flow from committed files, at 4 threads (8 for detailed routing). Timing is setup at SS
+(0.63 V, 100 C) in the ``func`` mode, with the 28 ps uncertainty, 5% derates and 10% on the SRAM macros: with ideal
+clocks and placement parasitics at placement, propagated clocks from the clock tree on, global-route parasitics at
+global route, and extracted parasitics at sign-off. Hold is the worst of SS and FF. Overflow is global route's, DRC the
+detailed router's count at sign-off. Area is the standard-cell area with scan flops, macros and fill aside. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC       Cells    Area    Record
@@ -21,6 +23,10 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 10     dce_slice   global rte   -160.9      -4.20      -6.1       0         not run   --       --      `slice_first_route.rst`
 11     dce_slice   global rte   -55.5       -1.67      +1.2       0         not run   --       --      `slice_first_route.rst`
 12     dce_top     placement    -384.6      -4.03      not run    not run   not run   28,142   --      `top_core_reset.rst`
+11     dce_slice   sign-off     -45.7       -1.48      +0.8       0         0         43,904   5,874   `first_signoff.rst`
+13     dce_top     placement    -43.7       -0.81      not run    not run   not run   26,873   --      `top_clock_tree.rst`
+13     dce_top     clock tree   -212.1      -24.5      -2.2       not run   not run   --       --      `top_clock_tree.rst`
+13     dce_top     global rte   -485        --         -174       2,550     not run   --       --      `first_signoff.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the

@@ -50,3 +50,12 @@ at global route are ``miss_ready`` into the miss queue's send count (-55.5 ps, a
 the cycle) and the fill buffer's read pointer into the tag and line macro addresses (-51.2 ps), which the SRAMs'
 early clock now makes harder. Run 10's detailed route was stopped in its second iteration (14,658 violations after
 the first, most of them end-of-line keep-outs and shorts on M2), so that its threads served run 11.
+
+Detailed route
+--------------
+
+Run 11 routed in detail at eight threads in 63 minutes. The violations fell from 14,317 after the first pass to
+2,022, 1,345, 47 and 0 after the fifth; as in run 10, most of the first pass's were end-of-line keep-outs and shorts
+on M2, where the cells' pins are reached. The final database has 363,669 um of signal wire and 263,742 fill cells.
+The final database, its GDS and its views at SS, TT and FF (one session a corner, extracted with the kit's rules)
+went to the whole sign-off run, whose results stand in *Slice and top: the first whole sign-off runs*.
