@@ -15,25 +15,37 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 *`dce_top` after placement (run 9 in the table of runs), 409.3 x 432.0 um: the spine with the eight top SRAMs on the west,
 the four slices, and the notch for the NPU's DMA block in orange. `runs/dce_slice_place.png` shows a slice.*
 
-**The design is not signed off.** It has been taken through placement at both levels; clock trees, routing, GDS and the
-sign-off runs come next.
+**The design is not signed off.** The slice has been routed to GDS and through a whole `signoff run` (run 11),
+which passes 22 checks, DRC and LVS among them, and fails IR drop, setup slack, one port register's skew and the
+slew of the unbuffered `scan_en`. The top has been placed, given a clock tree and routed globally (run 13), but not
+routed in detail, so its whole run, flat timing and the flat IR sum are still to come. Every miss stands in
+`signoff/pending`.
 
 ## Targets and measured figures
 
+Slacks and IR drop rest on the SRAMs' typical-only views and power estimates, so they are estimates.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, a41719d |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, a41719d |
-| slice placed WNS at SS, within 5% of the period | -47 ps | -37.6 ps, TNS -0.098 ns (estimate: typical-only SRAM views) | run 6, a41719d |
-| top placed WNS at SS, within 5% of the period | -47 ps | -45.4 ps, TNS -1.17 ns (estimate) | run 9, this commit |
-| cells, slice | about 26,000 | 40,780 placed (`COLUMNS` = 2) | run 6 |
-| cells, top's own logic | about 14,000 | 26,916 placed | run 9 |
-| cells, engine | about 118,000 | 190,036 placed | runs 8 and 9 |
-| slice outline | 1.3:1 at 54% | 169.2 x 130.1 um core, 54.0% at floorplan | run 6 |
-| top outline | L, notch 30% of the box, channels at most 12 um | 409.3 x 432.0 um, notch 30.1%, channels 11.84 to 11.99 um | run 7 |
-| SLVT share | at most 32% of cells | 16.2% (slice), 10.5% (top) | runs 8 and 9 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, top 26 and 18 | `signoff --only mutants`, a41719d |
-| setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run | -- |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 11 |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 11 |
+| slice setup at SS, extracted | 0 ps | -45.7 ps, 130 endpoints, TNS -1.48 ns | sign-off run 11, 8c57074 |
+| slice hold at SS and FF | 0 ps | +0.8 ps | sign-off run 11 |
+| slice IR drop | 0.7% a rail | VDD 1.63%, VSS 1.29% | sign-off run 11 |
+| slice DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | sign-off run 11 |
+| hash to tag address slack (late change) | at least 80 ps | 460.5 ps | `make hash-slack`, run 11 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 11, CI |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 19, top 26 and 18 | sign-off run 11, CI |
+| slice placed WNS at SS | -47 ps | -28.9 ps, TNS -0.029 ns | run 11 |
+| top placed WNS at SS | -47 ps | -45.4 ps (run 9), -43.7 ps (run 13), TNS -0.81 ns | runs 9 and 13 |
+| top setup and hold | 0 ps | -485 ps and -174 ps at global route, before repair | run 13 |
+| top global route overflow | 0 | 2,550, 2,417 of it on M5 | run 13 |
+| cells, slice | about 26,000 | 39,292 at synthesis, 43,904 routed (`COLUMNS` = 2) | sign-off run 11 |
+| cells, top's own logic | about 14,000 | 26,873 placed | run 13 |
+| slice outline | 1.3:1 at 54% | die 173.5 x 134.5 um, core 169.2 x 130.1 um, 54% at floorplan | run 11 |
+| top outline | L, notch 30% of the box, channels at most 12 um | 409.3 x 432.0 um, notch 30.1% (x >= 221.67, y >= 148.61 um), channels 11.84 to 11.99 um | run 13 |
+| SLVT share | at most 32% of cells | 14.8% (slice, routed), 10.6% (top, placed) | runs 11 and 13 |
+| slice power at TT | -- | 73.9 mW, 59.6 mW of it SRAM estimates | sign-off run 11 |
 
 ## Using the repository
 
@@ -63,8 +75,16 @@ holds the table of runs, a record of each run that decided something, and the la
 
 ## Open items
 
-- The top's worst placed path (-45.4 ps, run 9) runs from slice 3's miss queue input to the AXI arbiter.
-- Cell counts are 1.6 to 1.9 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial placement and the choice of COLUMNS*).
-- Coverage, gate simulation, equivalence, crossings, clock trees, routing, GDS, views from the routed slice, flat
-  timing, IR drop and every sign-off check after placement are not run yet. The four-state reset simulation in Icarus
-  is not written, and Icarus does not yet compile the slice's RTL.
+- Top clock tree: its register tree spans the whole L, so latency runs from 227 to 837 ps. A tree by region, with
+  the registers beside each slice on their own branch, comes next (*Top: the first clock trees*).
+- Top routing: global route overflows on M5 in the spine and the channels; detailed route was stopped in its first
+  pass. The top's whole sign-off run, flat timing across both levels and the flat IR sum wait on it.
+- Slice: setup at SS misses by 45.7 ps on the probe compare into the reorder count and on `miss_ready` into the send
+  count; the IR drop is twice its 0.7% share; `scan_en` needs a buffer tree and the ports need buffers (placement-stage
+  fixes). The per-slice port budgets are still the constraints' 60% and 65%, not yet checked in flat timing.
+- RTL freeze is not declared, because the slice's setup misses call for one more RTL change.
+- Cell counts are 1.6 to 1.9 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
+  placement and the choice of COLUMNS*).
+- The project's own checks: the scan shift passes on the slice's final netlist and on the top's placed one, the
+  four-state reset run passes on both synthesized netlists, `make hash-slack` passes, and `make targets` passes the
+  SLVT share and the floorplan targets and fails the slice's IR share.
