@@ -410,6 +410,16 @@ the channels. We derive them at the first top placement:
 The numbers are derived at the first top placement. ``wgt_data`` carries the weight copy's access time (218 ps, 240 ps
 with the derate, an estimate) and the route to slice 3, so it is expected to bind.
 
+==========================  ============================  ================================================
+Slice ports                 Slice's share of the cycle    Top's share, from the launching or capturing end
+==========================  ============================  ================================================
+``fill_*``, ``wgt_data``    35% (328 ps)                  65% (609 ps)
+every other port            40% (375 ps)                  60% (562 ps)
+==========================  ============================  ================================================
+
+These are the budgets that the slice is closed to. They are not yet confirmed: flat timing on extracted parasitics
+(``make flat-timing``, which reports the share used at every slice port group) waits for the top's first whole run.
+
 Sizing by COLUMNS
 ~~~~~~~~~~~~~~~~~
 
