@@ -105,9 +105,12 @@ module dce_slice (
   logic [3:0][1:0]         head_way;
 
   // MISS QUEUE
+  logic                    hash_valid;
+  logic [3:0][1:0]         hash_bank;
+  logic [3:0][5:0]         hash_set;
+  logic [3:0][10:0]        hash_tag;
   logic [3:0][1:0]         probe_bank;
   logic [3:0][5:0]         probe_set;
-  logic [3:0][10:0]        probe_tag;
   logic [3:0]              match;
   logic [3:0][3:0]         match_entry;
   logic [3:0]              match_filled;
@@ -118,6 +121,8 @@ module dce_slice (
   logic                    filled_valid;
   logic [3:0]              filled_entry;
   logic [3:0]              alloc;
+  logic [3:0]              alloc_write;
+  logic [2:0]              alloc_count;
   logic [3:0][3:0]         alloc_entry;
   logic [3:0][1:0]         alloc_bank;
   logic [3:0][5:0]         alloc_set;
@@ -141,6 +146,7 @@ module dce_slice (
   logic [10:0]             fill_head_tag;
   logic [127:0]            fill_head_data;
   logic                    fill_commit;
+  logic [3:0]              fill_write;
 
   // LINE PORT
   logic [3:0]              lookup_read;
@@ -244,9 +250,12 @@ module dce_slice (
     .commit_entry   (commit_entry),
     .psum_free      (psum_free),
     .slot_release   (slot_release),
+    .hash_valid     (hash_valid),
+    .hash_bank      (hash_bank),
+    .hash_set       (hash_set),
+    .hash_tag       (hash_tag),
     .probe_bank     (probe_bank),
     .probe_set      (probe_set),
-    .probe_tag      (probe_tag),
     .match          (match),
     .match_entry    (match_entry),
     .match_filled   (match_filled),
@@ -257,6 +266,8 @@ module dce_slice (
     .filled_valid   (filled_valid),
     .filled_entry   (filled_entry),
     .alloc          (alloc),
+    .alloc_write    (alloc_write),
+    .alloc_count    (alloc_count),
     .alloc_entry    (alloc_entry),
     .alloc_bank     (alloc_bank),
     .alloc_set      (alloc_set),
@@ -267,7 +278,7 @@ module dce_slice (
     .alloc_cg       (alloc_cg),
     .fill_commit    (fill_commit),
     .fill_entry     (fill_head_entry),
-    .fill_bank      (fill_head_bank),
+    .fill_write     (fill_write),
     .fill_set       (fill_head_set),
     .fill_way       (fill_head_way),
     .fill_tag       (fill_head_tag),
@@ -322,9 +333,12 @@ module dce_slice (
   dce_slice_miss_queue u_miss_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .hash_valid    (hash_valid),
+    .hash_bank     (hash_bank),
+    .hash_set      (hash_set),
+    .hash_tag      (hash_tag),
     .probe_bank    (probe_bank),
     .probe_set     (probe_set),
-    .probe_tag     (probe_tag),
     .match         (match),
     .match_entry   (match_entry),
     .match_filled  (match_filled),
@@ -335,6 +349,8 @@ module dce_slice (
     .filled_valid  (filled_valid),
     .filled_entry  (filled_entry),
     .alloc         (alloc),
+    .alloc_write   (alloc_write),
+    .alloc_count   (alloc_count),
     .alloc_entry   (alloc_entry),
     .alloc_bank    (alloc_bank),
     .alloc_set     (alloc_set),
@@ -394,6 +410,7 @@ module dce_slice (
     .fill_data     (fill_head_data),
     .tag_busy      (tag_busy),
     .fill_commit   (fill_commit),
+    .fill_write    (fill_write),
     .replay_ready  (replay_ready),
     .replay_active (head_active),
     .replay_set    (head_set),

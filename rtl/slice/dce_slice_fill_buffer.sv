@@ -44,6 +44,10 @@ module dce_slice_fill_buffer (
   logic [1:0]                write_pointer;
   logic [2:0]                count;
   logic [2:0]                space_used;
+  logic [1:0]                read_next;
+  logic [24:0]               arriving;     // entry, bank, set, way and tag of the line in the port register
+  logic [24:0]               following;
+  logic [24:0]               leading;
 
   // PORT REGISTER
   always_ff @(posedge clk) begin
@@ -103,12 +107,24 @@ module dce_slice_fill_buffer (
     end
   end
 
+  // HEAD FIELDS
+  // The oldest line's entry, bank, set, way and tag are registers kept in step with the store,
+  // so the commit and the macro addresses do not wait for the read pointer's mux. A store that
+  // is empty, or empties with this commit, is next headed by the line in the port register.
+  assign read_next = read_pointer + 2'd1;
+  assign arriving = {port_entry, lookup_bank, lookup_set, lookup_way, lookup_tag};
+  assign following = {entry[read_next], bank[read_next], set[read_next], way[read_next], tag[read_next]};
+  assign leading = {head_entry, head_bank, head_set, head_way, head_tag};
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      {head_entry, head_bank, head_set, head_way, head_tag} <= (count > 3'd1) ? following : arriving;
+    end else begin
+      {head_entry, head_bank, head_set, head_way, head_tag} <= (count != 3'd0) ? leading : arriving;
+    end
+  end
+
   assign head_valid = (count != 3'd0);
-  assign head_entry = entry[read_pointer];
-  assign head_bank = bank[read_pointer];
-  assign head_set = set[read_pointer];
-  assign head_way = way[read_pointer];
-  assign head_tag = tag[read_pointer];
   assign head_data = data[read_pointer];
 
   assign busy = head_valid | port_valid;

@@ -15,6 +15,7 @@ module dce_slice_line_port (
   input  logic [127:0]      fill_data,
   input  logic [3:0]        tag_busy,
   output logic              fill_commit,
+  output logic [3:0]        fill_write,
 
   // replay read at the head
   input  logic              replay_ready,
@@ -26,24 +27,29 @@ module dce_slice_line_port (
   output logic [3:0][127:0] bank_data
 );
 
-  logic [3:0]      fill_here;
   logic [3:0]      replay_here;
   logic [3:0]      enable;
   logic [3:0][7:0] address;
 
   // ARBITRATION
   // A fill commits its line and its tag in one cycle, so it waits for both ports of its bank.
-  assign fill_commit = fill_valid & ~lookup_read[fill_bank] & ~tag_busy[fill_bank];
-  assign replay_go = replay_ready & ~(fill_commit & replay_active[fill_bank]);
+  // Each bank decides on its own signals, with no mux by the fill's bank on the way.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      fill_write[b] = fill_valid & (fill_bank == 2'(b)) & ~lookup_read[b] & ~tag_busy[b];
+    end
+  end
+
+  assign fill_commit = |fill_write;
+  assign replay_go = replay_ready & ~(|(fill_write & replay_active));
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      fill_here[b] = fill_commit & (fill_bank == 2'(b));
       replay_here[b] = replay_go & replay_active[b];
-      enable[b] = lookup_read[b] | fill_here[b] | replay_here[b];
+      enable[b] = lookup_read[b] | fill_write[b] | replay_here[b];
       if (lookup_read[b]) begin
         address[b] = {lookup_set[b], lookup_way[b]};
-      end else if (fill_here[b]) begin
+      end else if (fill_write[b]) begin
         address[b] = {fill_set, fill_way};
       end else begin
         address[b] = {replay_set[b], replay_way[b]};
@@ -56,7 +62,7 @@ module dce_slice_line_port (
     dce_ram_256x128 u_line (
       .clk        (clk),
       .enable     (enable[b]),
-      .write      (fill_here[b]),
+      .write      (fill_write[b]),
       .address    (address[b]),
       .write_data (fill_data),
       .read_data  (bank_data[b])

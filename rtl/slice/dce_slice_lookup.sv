@@ -42,9 +42,12 @@ module dce_slice_lookup (
   output logic             slot_release,
 
   // miss queue
+  output logic             hash_valid,
+  output logic [3:0][1:0]  hash_bank,
+  output logic [3:0][5:0]  hash_set,
+  output logic [3:0][10:0] hash_tag,
   output logic [3:0][1:0]  probe_bank,
   output logic [3:0][5:0]  probe_set,
-  output logic [3:0][10:0] probe_tag,
   input  logic [3:0]       match,
   input  logic [3:0][3:0]  match_entry,
   input  logic [3:0]       match_filled,
@@ -55,6 +58,8 @@ module dce_slice_lookup (
   input  logic             filled_valid,
   input  logic [3:0]       filled_entry,
   output logic [3:0]       alloc,
+  output logic [3:0]       alloc_write,
+  output logic [2:0]       alloc_count,
   output logic [3:0][3:0]  alloc_entry,
   output logic [3:0][1:0]  alloc_bank,
   output logic [3:0][5:0]  alloc_set,
@@ -67,7 +72,7 @@ module dce_slice_lookup (
   // fill commit
   input  logic             fill_commit,
   input  logic [3:0]       fill_entry,
-  input  logic [1:0]       fill_bank,
+  input  logic [3:0]       fill_write,
   input  logic [5:0]       fill_set,
   input  logic [1:0]       fill_way,
   input  logic [10:0]      fill_tag,
@@ -101,9 +106,6 @@ module dce_slice_lookup (
   logic [7:0]       s1_mask;
   logic [5:0]       s1_base;
   logic [1:0]       s1_parity;
-  logic [3:0][1:0]  hash_bank;
-  logic [3:0][5:0]  hash_set;
-  logic [3:0][10:0] hash_tag;
   logic [3:0][15:0] weight_product;
 
   // COMPARE STAGE
@@ -146,9 +148,10 @@ module dce_slice_lookup (
   logic [3:0][3:0]  s3_match_entry;
   logic [3:0][1:0]  s3_match_way;
   logic [3:0][3:0]  s3_blocked;
+  logic [3:0]       s3_no_victim;
+  logic [3:0]       s3_need;
   logic [3:0][3:0]  s3_way_valid;
   logic [3:0][1:0]  s3_pointer;
-  logic [3:0]       need;
   logic [3:0][3:0]  eligible;
   logic [3:0][1:0]  victim;
   logic [3:0]       way_ok;
@@ -218,6 +221,9 @@ module dce_slice_lookup (
 
   assign tag_read = {4{s1_valid}} & s1_active;
 
+  // The miss queue compares the hashed lines with its entries a cycle ahead of the tag compare.
+  assign hash_valid = s1_valid;
+
   // MASKED CORNER WEIGHTS
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -275,7 +281,6 @@ module dce_slice_lookup (
   assign all_hit = &(~s2_active | hit);
   assign probe_bank = s2_bank;
   assign probe_set = s2_set;
-  assign probe_tag = s2_tag;
 
   // RESERVED SLOT
   // The line read is issued on the early reserved flag and the way arrives late from the compare.
@@ -309,8 +314,10 @@ module dce_slice_lookup (
       s3_match_entry <= match_entry;
       s3_match_way <= match_way;
       s3_blocked <= pinned | inflight;
+      s3_need <= s2_active & ~hit & ~merge;
       s3_way_valid <= way_valid;
       for (int b = 0; b < 4; b++) begin
+        s3_no_victim[b] <= &(pinned[b] | inflight[b]);
         s3_pointer[b] <= tag_word[b][POINTER_LSB +: 2];
       end
     end
@@ -320,9 +327,8 @@ module dce_slice_lookup (
   // An empty way is taken first, otherwise the first eligible way from the round-robin pointer.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      need[b] = s3_active[b] & ~s3_hit[b] & ~s3_merge[b];
       eligible[b] = ~s3_blocked[b];
-      way_ok[b] = ~need[b] | (|eligible[b]);
+      way_ok[b] = ~s3_need[b] | ~s3_no_victim[b];
       victim[b] = 2'd0;
       for (int i = 3; i >= 0; i--) begin
         if (eligible[b][s3_pointer[b] + 2'(i)]) begin
@@ -340,10 +346,10 @@ module dce_slice_lookup (
   // ENTRY ASSIGNMENT
   always_comb begin
     need_index[0] = 2'd0;
-    need_index[1] = 2'(need[0]);
-    need_index[2] = 2'(need[0]) + 2'(need[1]);
-    need_index[3] = 2'(need[0]) + 2'(need[1]) + 2'(need[2]);
-    need_count = 3'(need_index[3]) + 3'(need[3]);
+    need_index[1] = 2'(s3_need[0]);
+    need_index[2] = 2'(s3_need[0]) + 2'(s3_need[1]);
+    need_index[3] = 2'(s3_need[0]) + 2'(s3_need[1]) + 2'(s3_need[2]);
+    need_count = 3'(need_index[3]) + 3'(s3_need[3]);
   end
 
   // Allocation is all or nothing. A sample that cannot get a way and an entry for every missing
@@ -362,7 +368,8 @@ module dce_slice_lookup (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      alloc[b] = success & need[b];
+      alloc[b] = success & s3_need[b];
+      alloc_write[b] = s3_valid & s3_need[b] & ({3'd0, need_index[b]} < free_count);
       alloc_entry[b] = free_entry[need_index[b]];
       alloc_bank[b] = s3_bank[b];
       alloc_set[b] = s3_set[b];
@@ -374,6 +381,7 @@ module dce_slice_lookup (
   end
 
   assign alloc_cg = s3_cg;
+  assign alloc_count = success ? need_count : 3'd0;
 
   // REORDER BUFFER COMMIT
   // A merge whose entry fills in this cycle or the last one is recorded as present, because the
@@ -383,7 +391,7 @@ module dce_slice_lookup (
       merge_ready[b] = (filled_valid & (filled_entry == s3_match_entry[b])) |
                        (fill_commit & (fill_entry == s3_match_entry[b]));
       commit_set[b] = s3_set[b];
-      commit_way[b] = need[b] ? victim[b] : (s3_hit[b] ? s3_hit_way[b] : s3_match_way[b]);
+      commit_way[b] = s3_need[b] ? victim[b] : (s3_hit[b] ? s3_hit_way[b] : s3_match_way[b]);
       commit_present[b] = s3_hit[b] | (s3_merge[b] & merge_ready[b]);
       commit_entry[b] = s3_merge[b] ? s3_match_entry[b] : alloc_entry[b];
     end
@@ -422,8 +430,9 @@ module dce_slice_lookup (
 
   // TAG WRITE PORT
   // Invalidation comes first, then the valid clear of a new victim, then a fill. The fill is
-  // held back by tag_busy, so it never loses its write.
-  assign tag_busy = {4{invalidating}} | ({4{s3_valid}} & need);
+  // held back by tag_busy, so it never loses its write. Only the write enables wait for the
+  // allocation result and the fill's commit, and the other pins follow the early selects.
+  assign tag_busy = {4{invalidating}} | ({4{s3_valid}} & s3_need);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -435,8 +444,8 @@ module dce_slice_lookup (
         tag_write[b] = 1'b1;
         tag_address[b] = clear_set;
         tag_mask[b] = '1;
-      end else if (alloc[b]) begin
-        tag_write[b] = 1'b1;
+      end else if (s3_valid & s3_need[b]) begin
+        tag_write[b] = success;
         tag_data[b][POINTER_LSB +: 2] = victim[b] + 2'd1;
         tag_mask[b][POINTER_LSB +: 2] = 2'b11;
         for (int w = 0; w < 4; w++) begin
@@ -444,8 +453,8 @@ module dce_slice_lookup (
             tag_mask[b][12 * w + 11] = 1'b1;
           end
         end
-      end else if (fill_commit & (fill_bank == 2'(b))) begin
-        tag_write[b] = 1'b1;
+      end else begin
+        tag_write[b] = fill_write[b];
         tag_address[b] = fill_set;
         for (int w = 0; w < 4; w++) begin
           if (fill_way == 2'(w)) begin

@@ -3,10 +3,13 @@ module dce_slice_miss_queue (
   input  logic             clk,
   input  logic             rst_n,
 
-  // probe from the tag compare
+  // lines from the hash stage, and the probe from the tag compare
+  input  logic             hash_valid,
+  input  logic [3:0][1:0]  hash_bank,
+  input  logic [3:0][5:0]  hash_set,
+  input  logic [3:0][10:0] hash_tag,
   input  logic [3:0][1:0]  probe_bank,
   input  logic [3:0][5:0]  probe_set,
-  input  logic [3:0][10:0] probe_tag,
   output logic [3:0]       match,
   output logic [3:0][3:0]  match_entry,
   output logic [3:0]       match_filled,
@@ -21,6 +24,8 @@ module dce_slice_miss_queue (
 
   // allocation
   input  logic [3:0]       alloc,
+  input  logic [3:0]       alloc_write,
+  input  logic [2:0]       alloc_count,
   input  logic [3:0][3:0]  alloc_entry,
   input  logic [3:0][1:0]  alloc_bank,
   input  logic [3:0][5:0]  alloc_set,
@@ -65,13 +70,20 @@ module dce_slice_miss_queue (
   logic [DEPTH-1:0][3:0]   free_list;
   logic [3:0]              free_head;
   logic [3:0]              free_tail;
+  logic [7:0][3:0]         free_ahead;
   logic [DEPTH-1:0][3:0]   send_list;
   logic [3:0]              send_head;
   logic [3:0]              send_tail;
   logic [4:0]              send_count;
+  logic [4:0]              send_sum;
+  logic [4:0]              send_less;
+  logic [4:0]              ready_count;
+  logic [4:0]              stall_count;
   logic                    send_take;
+  logic [3:0]              send_first;     // entry at the head of the send list
+  logic [3:0]              send_next;
+  logic [3:0]              send_hold;
   logic [3:0][3:0]         push_index;
-  logic [2:0]              alloc_count;
 
   // ENTRIES
   always_ff @(posedge clk) begin
@@ -89,9 +101,10 @@ module dce_slice_miss_queue (
     end
   end
 
+  // A free entry takes its fields before the allocation result, because nothing reads them until it is allocated.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (alloc[b]) begin
+      if (alloc_write[b]) begin
         bank[alloc_entry[b]] <= alloc_bank[b];
         set[alloc_entry[b]] <= alloc_set[b];
         tag[alloc_entry[b]] <= alloc_tag[b];
@@ -122,11 +135,23 @@ module dce_slice_miss_queue (
   end
 
   // PROBE
-  // A line is in flight in at most one entry, so a bank's matching entry is
-  // found by OR over the entries. A priority search kept a 16-deep chain on
-  // the path from the probe into the slot release.
+  // The entries are compared with the hashed lines while the sample is in the hash stage, and
+  // the tag compare reads the result. Entry fields are written only in the frame's allocation
+  // cycle, so they cannot change between the two stages. A line is in flight in at most one
+  // entry, so a bank's matching entry is found by OR over the entries.
+  logic [3:0][DEPTH-1:0] line_equal;
   logic [3:0][DEPTH-1:0] set_hit;
   logic [3:0][DEPTH-1:0] line_hit;
+
+  always_ff @(posedge clk) begin
+    if (hash_valid) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int e = 0; e < DEPTH; e++) begin
+          line_equal[b][e] <= (bank[e] == hash_bank[b]) & (set[e] == hash_set[b]) & (tag[e] == hash_tag[b]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -135,7 +160,7 @@ module dce_slice_miss_queue (
       inflight[b] = 4'd0;
       for (int e = 0; e < DEPTH; e++) begin
         set_hit[b][e] = used[e] & (bank[e] == probe_bank[b]) & (set[e] == probe_set[b]);
-        line_hit[b][e] = set_hit[b][e] & (tag[e] == probe_tag[b]);
+        line_hit[b][e] = used[e] & line_equal[b][e];
         if (set_hit[b][e]) begin
           inflight[b][way[e]] = 1'b1;
         end
@@ -148,17 +173,25 @@ module dce_slice_miss_queue (
   end
 
   // FREE LIST
+  // The next four free entries are registers kept in step with the list, so that allocation
+  // does not wait for the list's 16-way mux. The place at the tail reads the entry returned
+  // in the same cycle.
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      free_entry[j] = free_list[free_head + 4'(j)];
+    for (int k = 0; k < 8; k++) begin
+      free_ahead[k] = free_list[free_head + 4'(k)];
+      if (filled_valid & (free_count == 5'(k))) begin
+        free_ahead[k] = filled_entry;
+      end
     end
-    alloc_count = 3'($countones(alloc));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < DEPTH; e++) begin
         free_list[e] <= 4'(e);
+      end
+      for (int j = 0; j < 4; j++) begin
+        free_entry[j] <= 4'(j);
       end
       free_head <= 4'd0;
       free_tail <= 4'd0;
@@ -167,6 +200,9 @@ module dce_slice_miss_queue (
       if (filled_valid) begin
         free_list[free_tail] <= filled_entry;
         free_tail <= free_tail + 4'd1;
+      end
+      for (int j = 0; j < 4; j++) begin
+        free_entry[j] <= free_ahead[alloc_count + 3'(j)];
       end
       free_head <= free_head + 4'(alloc_count);
       free_count <= free_count + 5'(filled_valid) - 5'(alloc_count);
@@ -183,6 +219,12 @@ module dce_slice_miss_queue (
 
   assign send_take = (send_count != 5'd0) & (~miss_valid | miss_ready);
 
+  // The count is chosen by miss_ready at the last mux, because the port leaves little of the cycle.
+  assign send_sum = send_count + 5'(alloc_count);
+  assign send_less = send_sum - 5'd1;
+  assign ready_count = (send_count != 5'd0) ? send_less : send_sum;
+  assign stall_count = ((send_count != 5'd0) & ~miss_valid) ? send_less : send_sum;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_head <= 4'd0;
@@ -193,7 +235,7 @@ module dce_slice_miss_queue (
       if (send_take) begin
         send_head <= send_head + 4'd1;
       end
-      send_count <= send_count + 5'(alloc_count) - 5'(send_take);
+      send_count <= miss_ready ? ready_count : stall_count;
     end
   end
 
@@ -215,12 +257,22 @@ module dce_slice_miss_queue (
     end
   end
 
+  // The head entry is held in a register, so a take reads the line fields through one mux.
+  // A list that is empty, or empties with this take, is next headed by the first entry
+  // allocated, which is the free list's first.
+  assign send_next = (send_count > 5'd1) ? send_list[send_head + 4'd1] : free_entry[0];
+  assign send_hold = (send_count != 5'd0) ? send_first : free_entry[0];
+
+  always_ff @(posedge clk) begin
+    send_first <= send_take ? send_next : send_hold;
+  end
+
   always_ff @(posedge clk) begin
     if (send_take) begin
-      miss_entry <= send_list[send_head];
-      miss_x <= line_x[send_list[send_head]];
-      miss_y <= line_y[send_list[send_head]];
-      miss_cg <= line_cg[send_list[send_head]];
+      miss_entry <= send_first;
+      miss_x <= line_x[send_first];
+      miss_y <= line_y[send_first];
+      miss_cg <= line_cg[send_first];
     end
   end
 

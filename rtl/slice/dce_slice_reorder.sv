@@ -62,37 +62,44 @@ module dce_slice_reorder (
   logic [DEPTH-1:0][3:0][1:0] way;
   logic [DEPTH-1:0][3:0]      present;
   logic [DEPTH-1:0][3:0][3:0] entry;
-  logic [4:0]                 count;
+  logic [DEPTH-1:0]           occupied;   // thermometer count of the samples held
   logic                       head_present;
 
-  // POINTERS
-  // The count steps by a mux of precomputed values, because allocate and
-  // release arrive late in the cycle.
-  logic [4:0] count_up;
-  logic [4:0] count_down;
+  // The replay address reads the set and way through its own copy of the head pointer, which
+  // carries keep so that synthesis does not merge it back into head.
+  (* keep *) logic [3:0]      replay_head;
 
-  assign count_up = count + 5'd1;
-  assign count_down = count - 5'd1;
-  assign full = (count == 5'd16);
-  assign empty = (count == 5'd0);
+  // POINTERS
+  // The count is a thermometer code that shifts by one place, because release arrives late in
+  // the cycle and must be the last select. A binary count let synthesis share one adder between
+  // the steps up and down, with the release in front of its carry chain.
+  logic [DEPTH-1:0] occupied_up;
+  logic [DEPTH-1:0] occupied_down;
+  logic [DEPTH-1:0] occupied_keep;
+  logic [DEPTH-1:0] occupied_release;
+
+  assign occupied_up = {occupied[DEPTH-2:0], 1'b1};
+  assign occupied_down = {1'b0, occupied[DEPTH-1:1]};
+  assign occupied_keep = allocate ? occupied_up : occupied;
+  assign occupied_release = allocate ? occupied : occupied_down;
+  assign full = occupied[DEPTH-1];
+  assign empty = ~occupied[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 4'd0;
+      replay_head <= 4'd0;
       tail <= 4'd0;
-      count <= 5'd0;
+      occupied <= '0;
     end else begin
       if (allocate) begin
         tail <= tail + 4'd1;
       end
       if (release_head) begin
         head <= head + 4'd1;
+        replay_head <= replay_head + 4'd1;
       end
-      if (allocate & ~release_head) begin
-        count <= count_up;
-      end else if (release_head & ~allocate) begin
-        count <= count_down;
-      end
+      occupied <= release_head ? occupied_release : occupied_keep;
     end
   end
 
@@ -161,8 +168,8 @@ module dce_slice_reorder (
   assign head_last = last[head];
   assign head_parity = parity[head];
   assign head_active = active[head];
-  assign head_set = set[head];
-  assign head_way = way[head];
+  assign head_set = set[replay_head];
+  assign head_way = way[replay_head];
   assign head_present = &(~active[head] | present[head]);
 
   // A sample that missed its reserved slot reads its lines again once it is the oldest.
