@@ -39,6 +39,40 @@ foreach iterm [$clock_net getITerms] {
 puts "macro clock pins taken off $clock_port: [llength $macro_clock_pins] for the register tree,\
   [llength $root_clock_pins] for the root"
 
+# REGISTERS OUTSIDE THE MAIN AREA
+# A few registers stand far from the rest, such as the top's port registers
+# beside a distant block. Left among the others they stretch the tree's
+# region, and its H-tree ran over the blocks and reached 837 ps. They get a
+# branch of their own from the root, and the tree builder gives it a subtree.
+set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary]
+if {[info exists branch_east_of]} {
+  set far_pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$clock_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x > $branch_east_of * 1000} {
+      lappend far_pins $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far_pins] > 0} {
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_branch]
+    $buffer setLocation [expr {$sum_x / [llength $far_pins]}] [expr {$sum_y / [llength $far_pins]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $clock_net
+    set net [odb::dbNet_create $block clknet_branch]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $far_pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "clock sinks east of $branch_east_of um on their own branch: [llength $far_pins]"
+}
+
 # CLOCK TREE
 # The platform's clock wire estimate is M3's resistance, 2.5 times M5's, on
 # which the tree's upper levels are routed.
@@ -79,7 +113,6 @@ foreach net [$block getNets] {
 }
 puts "register leaf buffers: [llength $leaf_buffers]"
 
-set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary]
 set index 0
 foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
   set pins {}
@@ -118,24 +151,121 @@ foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
   puts "[$macro getName]: [llength $pins] clock pins on clkbuf_macro_$index, fed from [$feed getName]"
   incr index
 }
+# Each block is fed on a net of its own from a buffer at the clock port, so
+# that the feeds can be delayed apart from the register tree.
 set index 0
 foreach iterm $root_clock_pins {
+  set port_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+  set driver [odb::dbInst_create $block $macro_buffer clkbuf_feed_$index]
+  $driver setLocation [$port_box xMax] [$port_box yMin]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $clock_net
+  set feed [odb::dbNet_create $block clknet_feed_$index]
+  $feed setSigType CLOCK
+  [$driver findITerm Y] connect $feed
+
   lassign [$iterm getAvgXY] found pin_x pin_y
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_block_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block clknet_block_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_block_$index, fed from $clock_port"
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_block_$index, fed from the clock port"
   incr index
 }
 
 repair_clock_nets
 detailed_placement
 log_step macro_clocks
+
+# BLOCK BALANCE
+# A block's registers are clocked its own insertion delay after its clock
+# pin, so each pin should be reached that long before the median of the top's
+# registers. Where a block is reached too late, as the block beyond the
+# notch is, the register tree is delayed behind the root instead, and the
+# other blocks' feeds are then delayed to match.
+if {[llength $root_clock_pins] > 0} {
+  set ::clock_tree_built 1
+  source $scripts/constraints.tcl
+  set_wire_rc -clock -layer M5
+  set ::delay_cell BUFx4_ASAP7_75t_$primary
+
+  proc register_median {} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set name [get_full_name $pin]
+      set inst [[ord::get_db_block] findInst [file dirname $name]]
+      if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]] &&
+          [get_full_name [get_property $pin clocks]] eq $::clock_port} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  }
+  proc block_arrivals {} {
+    set arrivals {}
+    foreach iterm $::root_clock_pins {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+  }
+  proc delay_before {iterms location prefix} {
+    global block delay_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] ${prefix}_$delay_index]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+    set net [odb::dbNet_create $block clknet_${prefix}_$delay_index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr delay_index
+    estimate_parasitics -placement
+    return [$buffer findITerm A]
+  }
+  set delay_index 0
+
+  estimate_parasitics -placement
+  set median [register_median]
+  set arrivals [block_arrivals]
+  set late [expr {max(0, [tcl::mathfunc::max {*}$arrivals] - ($median - $block_insertion_delay))}]
+  puts [format "register median %.1f ps, block pins %s ps, latest block %.1f ps late" \
+    $median [lmap a $arrivals {format %.1f $a}] $late]
+
+  set root_loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {![string match clkbuf_feed_* [[$iterm getInst] getName]]} {
+      lappend root_loads $iterm
+    }
+  }
+  set root_location [[$block findInst clkbuf_feed_0] getLocation]
+  set start $median
+  while {[register_median] - $start < $late - $delay_tolerance && $delay_index < 40} {
+    set root_loads [list [delay_before $root_loads $root_location clkdelay_root]]
+  }
+
+  set median [register_median]
+  foreach iterm $root_clock_pins {
+    set feed [$block findInst clkbuf_block_[lsearch $root_clock_pins $iterm]]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set loads [list [$feed findITerm A]]
+    while {[get_property $pin arrival_max_rise] < $median - $block_insertion_delay - $delay_tolerance && $delay_index < 40} {
+      set loads [list [delay_before $loads [$feed getLocation] clkdelay_block]]
+    }
+  }
+  puts [format "after balance: register median %.1f ps, block pins %s ps, %d delay buffers" \
+    [register_median] [lmap a [block_arrivals] {format %.1f $a}] $delay_index]
+  detailed_placement
+  log_step block_balance
+}
 
 # REPAIR WITH THE TREE
 # The SDC is read again with the tree built, so that the port budgets count
@@ -145,7 +275,7 @@ source $scripts/constraints.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_timing_args
 log_step repair_setup
 
 # Hold is repaired with scan_en left free, so that the chains' shift paths
