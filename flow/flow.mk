@@ -20,6 +20,7 @@
 #   pins.tcl      pin placement, floorplan stage
 #   pdn.tcl       supply connections and grid definition, pdn stage
 #   spares.tcl    optional, spare cells after global placement
+#   channels.tcl  optional, repeaters along the channels to a far block, before global placement
 #
 # Stages and checkpoints, in build/LEVEL:
 #
@@ -142,7 +143,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
 
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_pdn.odb FORCE
 	$$(call stamp,$$@,$$< $$($(1)_PLATFORM) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
-		$(FLOW_SCRIPTS)/place_checks.tcl constraints/$(1).sdc $$(wildcard flow/$(1)/spares.tcl))
+		$(FLOW_SCRIPTS)/place_checks.tcl constraints/$(1).sdc $$(wildcard flow/$(1)/spares.tcl flow/$(1)/channels.tcl))
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
 	$$($(1)_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/place.tcl > $(BUILD)/$(1)/4_place.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/4_place.log; exit 1)

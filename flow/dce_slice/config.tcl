@@ -38,6 +38,7 @@ set pin_layers {M4 M6}
 set max_wire_length 150
 set place_density 0.62              ;# local target; cells fill 54% of the free core
 set threads 4
+set repair_timing_args {}
 
 # CLOCK TREE AND REPAIR
 # Flat timing reads hold inside a block a few ps worse than the block alone,
@@ -51,3 +52,4 @@ set hold_margin 10
 # SCAN
 set scan_chains {{0 clk} {1 clk}}   ;# chain index on scan_in/scan_out, clock
 set scan_exclude {}                 ;# synchronizer first stages, none in the slice
+set scan_fold 0

@@ -81,6 +81,10 @@ set max_wire_length 150
 set place_density 0.55
 set threads 4
 
+# The channel repeaters to the far slice would look needless to timing repair,
+# whose wire estimate crosses the slice in between, so it removes no buffers.
+set repair_timing_args {-skip_buffer_removal}
+
 # CLOCK TREE AND REPAIR
 # The SRAMs hang on the register tree, and the slices are fed from the root
 # through buffers of their own, ahead of the top's registers by about the
@@ -88,9 +92,13 @@ set threads 4
 set clock_port clk
 set register_tree_macros {fakeram_256x128 fakeram7_256x34}
 set root_fed_macros {dce_slice}
+set block_insertion_delay 281       ;# ps, the slice's mean clock arrival at its port registers at SS
+set delay_tolerance 10              ;# ps
+set branch_east_of 48.0             ;# um, the spine's east edge
 set setup_margin 0
 set hold_margin 5
 
 # SCAN
 set scan_chains {{8 clk} {9 clk} {10 ring_clk}} ;# chain index on scan_in/scan_out, clock
 set scan_exclude {*stage1*}         ;# synchronizer first stages
+set scan_fold 1                  ;# the scan pins are on the south edge

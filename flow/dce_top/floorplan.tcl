@@ -193,8 +193,13 @@ set ports [lmap term [$block getBTerms] {$term getName}]
 set axi_ports [lsearch -all -inline $ports m_axi_*]
 set psum_ports [lsearch -all -inline $ports psum_*]
 set load_ports [lsearch -all -inline $ports load_*]
+# The far slice's scan ports stand at the foot of the channel between slices 2
+# and 3, which leads straight to its pins. From the spine's stretch of the
+# edge they ran up to the channel mouth and back down, 420 um in all.
+set far_scan_ports {scan_in[6] scan_in[7] scan_out[6] scan_out[7]}
 set ring_test_ports [concat [lsearch -all -inline $ports ring_*] [lsearch -all -inline $ports scan_*] \
   [lsearch -all -inline $ports test_mode]]
+set ring_test_ports [lmap name $ring_test_ports {expr {$name in $far_scan_ports ? [continue] : $name}}]
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
 set spine_x1 [expr {$column_x - $block_halo}]
 set_io_pin_constraint -pin_names {clk rst_n} \
@@ -204,6 +209,7 @@ set_io_pin_constraint -pin_names $psum_ports -region left:$core_y0-[expr {$middl
 set_io_pin_constraint -pin_names $load_ports -region bottom:$core_x0-[expr {$core_x0 + 0.65 * ($spine_x1 - $core_x0)}]
 set_io_pin_constraint -pin_names $ring_test_ports \
   -region bottom:[expr {$core_x0 + 0.65 * ($spine_x1 - $core_x0)}]-$spine_x1
+set_io_pin_constraint -pin_names $far_scan_ports -region bottom:[expr {$notch_x0 + 2}]-[expr {$slice3_x - 2}]
 place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers \
   -exclude top:* -exclude right:* -min_distance 0.192
 

@@ -36,7 +36,7 @@ report_worst_slack -min
 if {$repair_at_global_route} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_timing_args
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]

@@ -18,9 +18,17 @@ set_dont_use $dont_use
 # so that repair_design below makes every netlist change of this stage. One
 # reweighting pass took half the time of the default two and lost no slack
 # after repair.
+if {[file exists $level_dir/channels.tcl]} {
+  source $level_dir/channels.tcl
+}
 global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {40} \
   -density $place_density -pad_left 1 -pad_right 1
 
+if {[info exists channel_repeaters]} {
+  foreach inst $channel_repeaters {
+    $inst setPlacementStatus PLACED
+  }
+}
 log_step global_placement
 
 source $scripts/scan_stitch.tcl
@@ -30,11 +38,17 @@ if {[file exists $level_dir/spares.tcl]} {
 log_step scan_and_spares
 
 # LEGALISATION AND REPAIR
+# The test pins are held by case analysis in the functional mode, and both
+# buffer_ports and repair_design pass over constant nets. They are freed here,
+# so that every port gets its buffer and scan_en its fanout tree.
 detailed_placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 log_step repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$repair_timing_args
 log_step repair_timing
 detailed_placement
 optimize_mirroring

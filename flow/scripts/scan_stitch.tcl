@@ -2,18 +2,26 @@
 # Chains are stitched by location once the flops are placed. A clock's flops
 # are split into one horizontal band for each of its chains, the first chain
 # in the south, and each band is walked in rows of about 10 um, alternately
-# east and west, starting at the west edge where the scan pins are.
+# east and west, starting at the west edge where the scan pins are. Where the
+# scan pins stand on the south edge (scan_fold), a chain runs north on every
+# other row and back south on the rest, so that it ends beside its start.
 set row_pitch 10000
 
-proc chain_order {flops row_pitch} {
+proc chain_order {flops row_pitch fold} {
   set rows {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
     dict lappend rows [expr {$y / $row_pitch}] [list $x $flop]
   }
+  set keys [lsort -integer [dict keys $rows]]
+  if {$fold} {
+    set outward [lmap key $keys {expr {[lsearch $keys $key] % 2 == 0 ? $key : [continue]}}]
+    set back [lmap key $keys {expr {[lsearch $keys $key] % 2 == 1 ? $key : [continue]}}]
+    set keys [concat $outward [lreverse $back]]
+  }
   set ordered {}
   set eastward 1
-  foreach row [lsort -integer [dict keys $rows]] {
+  foreach row $keys {
     set cells [lsort -integer -index 0 [dict get $rows $row]]
     if {!$eastward} {
       set cells [lreverse $cells]
@@ -56,7 +64,8 @@ foreach clock [dict keys $domains] {
 
   for {set band 0} {$band < [llength $indices]} {incr band} {
     set index [lindex $indices $band]
-    set chain [chain_order [lrange $flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]] $row_pitch]
+    set chain [chain_order [lrange $flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]] $row_pitch \
+      [expr {[info exists scan_fold] && $scan_fold}]]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
