@@ -16,25 +16,29 @@ set spef [file join $build hash_slack.spef]
 write_spef $spef
 read_spef $spef
 
-set starts [get_cells -hierarchical {*u_hash.x*_reg *u_hash.y*_reg *u_hash.cg*_reg}]
+# Every path into a read address is checked, whatever its start point,
+# because synthesis names the hash's input registers after whichever output
+# they share (the cg registers took hash_tag's name).
 set ends [get_pins -hierarchical {*u_tag.u_macro/raddr_in*}]
-if {[llength $starts] == 0 || [llength $ends] == 0} {
-  puts "FAIL hash_slack: [llength $starts] hash registers, [llength $ends] read address pins"
+if {[llength $ends] == 0} {
+  puts "FAIL hash_slack: no read address pins"
   exit 1
 }
 
-set paths [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+set paths [find_timing_paths -to $ends -path_delay max -group_path_count 1000 -endpoint_path_count 8]
 if {[llength $paths] == 0} {
-  puts "FAIL hash_slack: no timed path from the hash registers to the read addresses"
+  puts "FAIL hash_slack: no timed path to the read addresses"
   exit 1
 }
 set worst 1e9
+set starts {}
 foreach path $paths {
   set worst [expr {min($worst, [sta::format_time [$path slack] 3])}]
+  dict set starts [get_full_name [get_property $path startpoint]] 1
 }
-report_checks -from $starts -to $ends -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -to $ends -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 
 set verdict [expr {$worst >= $reserve_ps ? "PASS" : "FAIL"}]
-puts [format "%s hash_slack: worst %.1f ps over %d paths from %d hash registers to %d read address pins (reserve %d ps)" \
-  $verdict $worst [llength $paths] [llength $starts] [llength $ends] $reserve_ps]
+puts [format "%s hash_slack: worst %.1f ps over %d paths from %d start points to %d read address pins (reserve %d ps)" \
+  $verdict $worst [llength $paths] [dict size $starts] [llength $ends] $reserve_ps]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
