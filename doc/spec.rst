@@ -452,9 +452,26 @@ top core        2       ``clk``       8 and 9
 ring            1       ``ring_clk``  10
 ==============  ======  ============  =============================
 
-That is 11 scan inputs and 11 scan outputs on the top's south edge. The slice's chains leave on slice pins, and the top
+That is 11 scan inputs and 11 scan outputs on the top's south edge. Slice 3's four stand at the foot of the channel
+between slices 2 and 3, which leads straight to its pins, and the others under the spine. The top's own chains run
+north on every other row of the spine and back south on the rest, so that each ends beside its start. The slice's chains leave on slice pins, and the top
 passes each to its own top pins. The kit's scan flop (``SDFHx1``) has only an inverted output, so the data inverts at
 every flop of a chain, and the shift simulation takes the expected pattern from the stitched netlist.
+
+RTL freeze
+----------
+
+The RTL is frozen from the revision that adds this section. The last changes before the freeze came from the slice's
+first whole sign-off run, which missed setup at SS by 45.7 ps on paths from the tag compare's probe into the reorder
+count, from the free list into the miss queue's entries and from ``miss_ready`` into the send count. They took those
+paths shorter without changing a cycle at any port: the miss queue compares its entries with the hashed lines a stage
+early, its next four free entries and the send list's head are registers, and the send and reorder counts choose
+between precomputed values at their last mux. Every testbench run passes, and coverage stays at 100% of lines and
+branches at both levels.
+
+From the freeze on, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and the
+record of the run or test that gave it. The slice's outline is fixed with the freeze at 174.204 x 135.000 um (core
+169.884 x 130.680 um), which is what the frozen RTL's cell area gives at 54% starting utilization.
 
 Late change
 -----------
@@ -520,4 +537,4 @@ Our own scripts cover what the command does not measure:
 - the SLVT share, the 80 ps reserve on the hash paths, the outline, notch and channel widths, and the ECO's comparison
   of outline, pins and macros with the frozen slice.
 
-None of these has been run yet. Results are kept in ``runs/``.
+Their results are kept in ``runs/``, and the README gives the latest figures with their runs.

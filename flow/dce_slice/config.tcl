@@ -23,6 +23,10 @@ set extra_dont_use {DFFHQx4_ASAP7_75t_*}
 # The column of a line macro, two halos and a tag macro needs 116 um.
 set utilisation 0.54
 set aspect_ratio 1.3
+
+# The outline was fixed at the RTL freeze, from the frozen RTL's 5,437 um2 of
+# cells at 54%, so that the top's floorplan no longer follows each synthesis.
+set frozen_core {169.884 130.680}
 set core_margin 2.16                ;# a multiple of the row height and the M4 pitch, so macros flush with the core sit on tracks
 set macro_halo 2.0
 

@@ -38,6 +38,10 @@ set site_width [expr {[$site getWidth] / 1000.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
 set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+if {[info exists frozen_core]} {
+  puts [format "floorplan: derived core %.3f x %.3f um, frozen core used" $core_width $core_height]
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
