@@ -95,6 +95,12 @@ def fill_race(rng):
     return pick
 
 
+def fill_burst(layer, pixel, tap):
+    # every sample of slice 0 reads four new lines, so its misses fill the miss queue and return together
+    sample = 9 * pixel + tap
+    return toward(layer, pixel, tap, 32 * (sample % 8) + 8, 32 * (sample // 8) + 8, 255)
+
+
 STEPS_PER_GROUP = 3
 PIN_STEPS = 24
 PIN_BANKS = (2, 1)
@@ -272,6 +278,7 @@ CASES = [
     ("ring_b", 12, 4, 3, 12, 4, 1, "rows", lambda rng: jitter(rng, 1)),
     ("registers", 8, 4, 1, 8, 4, 1, "rows", lambda rng: jitter(rng, 1)),
     ("serial", 64, 32, 1, 32, 48, 1, "rows", serial_plan),
+    ("fill_burst", 16, 18, 1, 8, 1, 1, "planes", lambda rng: fill_burst),
 ]
 
 SLOW_LATENCY = 300                                  # AXI latency of the slow lines, in core cycles

@@ -245,7 +245,9 @@ module dce_tb;
   int           out_due [64];
   int  outstanding = 0;
   int  layer_reads = 0;
-  int  read_mode = 0;              // 0 random order, 1 oldest first, 2 slice bursts
+  int  read_mode = 0;              // 0 random order, 1 oldest first, 2 slice bursts, 3 gathered
+  int  gather_count = 16;          // reads held back in mode 3 before all are answered
+  int  last_read_cycle = 0;
   int  latency_min = 2;
   int  latency_max = 20;
   int  fixed_latency = 0;
@@ -257,6 +259,7 @@ module dce_tb;
   logic [31:0] ar_held_address;
   logic [5:0]  ar_held_id;
   int  read_cycles [$];            // edge of every accepted read of the layer
+  int  first_reads [4];            // edge of each slice's first read of the layer, -1 before it
   int  slice_reads [bit [33:0]];   // reads of the layer by {slice, address}
   bit  read_once = 0;              // every line of a slice stays cached once fetched
   int  slow_latency = 0;           // latency of the lines that the case marks slow
@@ -264,6 +267,10 @@ module dce_tb;
   logic [31:0] order_queue [4][$]; // lines each slice must read next, in order
 
   initial for (int k = 0; k < 64; k++) out_busy[k] = 1'b0;
+
+  function automatic void release_reads();
+    for (int k = 0; k < 64; k++) if (out_busy[k]) out_due[k] = cycle;
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -314,13 +321,17 @@ module dce_tb;
             case (read_mode)
               0: out_due[m_axi_arid] = cycle + $urandom_range(latency_max, latency_min);
               1: out_due[m_axi_arid] = cycle + fixed_latency;
+              3: out_due[m_axi_arid] = cycle + 1000000;
               default: out_due[m_axi_arid] = cycle + 24;
             endcase
             if (line_slow[m_axi_araddr] && slow_latency > 0) out_due[m_axi_arid] = cycle + slow_latency;
             outstanding++;
+            last_read_cycle = cycle;
+            if (read_mode == 3 && outstanding >= gather_count) release_reads();
           end
           layer_reads++;
           read_cycles.push_back(cycle);
+          if (first_reads[m_axi_arid[5:4]] < 0) first_reads[m_axi_arid[5:4]] = cycle;
           progress = cycle;
         end else begin
           ar_waiting = 1;
@@ -335,6 +346,8 @@ module dce_tb;
         outstanding--;
         progress = cycle;
       end
+      // gathered reads that stay short of the count are answered once reads stop
+      if (read_mode == 3 && outstanding > 0 && cycle - last_read_cycle > 40) release_reads();
       if (!m_axi_rvalid || m_axi_rready) begin
         int pick;
         int count;
@@ -347,7 +360,7 @@ module dce_tb;
                 count++;
                 if ($urandom_range(count - 1) == 0) pick = k;
               end
-              1: if (pick < 0 || out_due[k] < out_due[pick]) pick = k;
+              1, 3: if (pick < 0 || out_due[k] < out_due[pick]) pick = k;
               default: begin
                 if (pick < 0 || (k[5:4] == last_slice[1:0] && pick[5:4] != last_slice[1:0])) pick = k;
               end
@@ -575,6 +588,7 @@ module dce_tb;
     layer_last_seen = 0;
     psum_cycles.delete();
     read_cycles.delete();
+    for (int s = 0; s < 4; s++) first_reads[s] = -1;
     layer_start_cycle = cycle;
     reg_write(8'h00, 32'h1);
     reg_read(8'h01, status);
@@ -956,6 +970,23 @@ module dce_tb;
     end
   endtask
 
+  // With its offsets preloaded, every slice has a pixel ready at the start. The generator deals the samples in turn and
+  // the read master serves the slices' line requests in turn. The first sample of each slice of this case reads a
+  // line, so the four slices' first reads fall within a few frames.
+  task automatic first_read_spread(string name, int limit);
+    int first = first_reads[0];
+    int last = first_reads[0];
+    for (int s = 1; s < 4; s++) begin
+      if (first_reads[s] < first) first = first_reads[s];
+      if (first_reads[s] > last) last = first_reads[s];
+    end
+    if (first < 0 || last - first > limit) begin
+      fail($sformatf("%s: first reads of slices 0 to 3 at %0d, %0d, %0d and %0d cycles from the start, over %0d apart",
+                     name, first_reads[0] - layer_start_cycle, first_reads[1] - layer_start_cycle,
+                     first_reads[2] - layer_start_cycle, first_reads[3] - layer_start_cycle, limit));
+    end
+  endtask
+
   // The last layer is started before the sequencer sends any of its words. It must wait for them without a read or
   // an output word, and report busy meanwhile.
   task automatic run_partial_group();
@@ -963,6 +994,7 @@ module dce_tb;
     latency_max = 16;
     psum_ready_pct = 60;
     run_layer("partial_49", 1);
+    first_read_spread("partial_49", 12);
     run_layer("partial_11");
     layer("configure", "partial_1");
     layer("start", "partial_1");
@@ -996,6 +1028,8 @@ module dce_tb;
     end
     read_mode = 2;
     run_layer("fill");
+    read_mode = 3;
+    run_layer("fill_burst");
   endtask
 
   // Resets in mid-layer, after an odd and after an even number of starts, each followed by a whole layer. The third

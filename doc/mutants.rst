@@ -1,0 +1,137 @@
+Mutant survivors
+================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a mutant is caught when
+a testbench run fails or hangs. The top's draw covers the slices too, through their instances. The function checks
+of this revision left four survivors in the slice and eight in the top. We went through each one against the RTL and
+*Interface of guangxi-dce*. Ten are equivalent, because no input sequence at the ports can tell them from the design.
+Of the other two, one is now caught by a new layer, and one still survives.
+
+=========  ===================  ===================  ==========================================================
+Level      All modules, before  All modules, after   Control logic, before and after
+=========  ===================  ===================  ==========================================================
+slice      28 of 30             28 of 30             18 of 20
+top        24 of 30             25 of 30             18 of 20
+=========  ===================  ===================  ==========================================================
+
+The top stays one short of its bar of 26. Both new checks were seen to fail on a copy of the RTL that carries the
+fault, and every run passes on the design itself.
+
+- ``test=fill_timing`` gains the layer ``fill_burst``. Slice 0 alone has pixels, and every sample reads four new lines,
+  so four samples fill its miss queue. The testbench's AXI slave holds the reads back until 16 are in flight and
+  then answers them on consecutive cycles. The fifth sample keeps retrying its allocation, and its tag writes block
+  one fill commit in four, so the fill buffer runs full and ``fill_ready`` has to fall in time.
+- ``test=partial_group`` now checks the first line read of each slice in the preloaded layer ``partial_49``. Every
+  slice has a pixel ready at the start, the address generator deals them in turn and the read master serves the
+  slices' line requests in turn, so the four first reads must fall within 12 cycles of each other. On the design
+  they fall within 3 cycles. With the change of mutant 19 in the read master's arbiter, slice 3 reads 27 cycles after
+  slice 0. The draw put that change in the address generator's arbiter instead, where it passes this check.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 30 42
+
+   * - Mutant
+     - Place
+     - Change
+     - Verdict
+   * - 11
+     - ``dce_tag_ram.sv:13``
+     - Write clock of tag bank 1 inverted, so a write lands at the falling edge.
+     - Equivalent. Only a read of the same word in the same cycle sees the difference, and only a fill's tag write can
+       meet a lookup's tag read. That lookup now sees the filled way valid. For the filled line it is already a hit on
+       that way through the filled window. For another line of the set the way cannot be a victim, because its miss
+       entry is still in flight.
+   * - 14
+     - ``dce_slice_lookup.sv:460``
+     - A tag bit of a way that the fill does not write is set in the write data.
+     - Equivalent. The write mask of that way is zero, and the tag file writes only masked bits.
+   * - 90
+     - ``dce_slice_lookup.sv:251``
+     - ``s2_bank`` loaded while ``s1_valid`` is low, not high.
+     - Equivalent. Corner b always hashes to bank b, so ``s2_bank`` holds a constant once loaded, and the mutant loads
+       it in the first cycle after reset, before any lookup reaches the compare stage.
+   * - 108
+     - ``dce_slice_lookup.sv:400``
+     - ``~s3_released`` stuck at 1, so a hit released from its reserved slot also commits its lookup.
+     - Equivalent. The sample left the reorder buffer a cycle earlier, so the commit sets ``looked`` and the ways of an
+       invalid entry. Pins and replays need a valid entry. The entry is reused only by a later launch, which clears
+       ``looked`` and comes after the commit, because launches fall in phase 2 and commits in phase 1.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 30 42
+
+   * - Mutant
+     - Place
+     - Change
+     - Verdict
+   * - 0
+     - ``dce_slice_lookup.sv:300``
+     - In slice 1, bit 0 of bank 0's ``s3_pointer`` is cleared instead of held while ``s2_valid`` is low.
+     - Equivalent. The pointer is read only in the allocation cycle right after it is loaded, and lookups are at least
+       four cycles apart.
+   * - 2
+     - ``dce_psum_collector.sv:145``
+     - ``active`` stays set after the layer's last word.
+     - Equivalent. The collector keeps stepping over pixel numbers beyond the layer, but it sends only a full pixel,
+       and no slice sends one before the next layer's start reloads ``active`` and the order pointers.
+   * - 5
+     - ``dce_slice_fill_buffer.sv:76``
+     - In slice 0, ``fill_ready`` compares the space used with 6, not 4.
+     - Caught by ``test=fill_timing`` (layer ``fill_burst``). The fifth line overwrites one that has not been written
+       to its macro, and the partial sums are wrong.
+   * - 19
+     - ``dce_round_robin.sv:31``
+     - The address generator's arbiter takes slice 3 to follow itself, not slices 1 and 2.
+     - Survives, and is not equivalent. Slice 3 is dealt later at times, which moves cycle counts and the split of
+       lookups between hits and merges, but every output word, read and register still meets the interface. Once
+       slice 0 to 2 run out of queue space, slice 3 gets the generator, so no rate or order that the interface
+       states changes. A test would need a timing rule for dealing that the interface does not give.
+   * - 24
+     - ``dce_slice_line_port.sv:48``
+     - In slice 2, a line macro is read at the replay address whenever the head sample reads that bank.
+     - Equivalent. The extra reads fall only in cycles with no lookup, fill or replay on the macro. The interpolator
+       takes the macro output only in the cycle after a release, and every active corner of a released sample was
+       read in the release cycle.
+   * - 27
+     - ``dce_set_hash.sv:12``
+     - In slice 1, bank 0's set index takes ``~x[6]``, so every set number of that bank has bit 2 inverted.
+     - Equivalent. The tag reads, line addresses, miss queue entries and pins all take the set from this one hash, so
+       the sets are only renamed. The tag still holds x[7:4] and y[7:4], and no port carries a set number.
+   * - 94
+     - ``dce_address_generator.sv:566``
+     - ``group_return`` is not reset.
+     - Equivalent under the interface's minimum reset of five cycles. It can be high only in the generator's first
+       reset cycle, when the load demultiplexer, whose reset register matches the generator's, is in reset as well
+       and ignores it.
+   * - 103
+     - ``dce_slice_reorder.sv:126``
+     - In slice 1, the reorder buffer writes ``base`` every cycle, not only with the sample's fields.
+     - Equivalent. The write goes to the entry of the last launched sample with that sample's own base. A retry does
+       not reload the base, but no sample launches between a sample and its retry.
+
+In-flight way exclusion
+-----------------------
+
+The miss queue's ``inflight`` vector keeps a way whose fill is in flight from being chosen as a victim. Forcing it to
+zero changes no port in any of the twelve runs, the new layers included. We found no input sequence that needs it.
+The victim rule of *Interface of guangxi-dce* excludes ways that a waiting sample still has to read and ways that a
+fill is bound for. A fill is only ever bound for a way because a sample missed there, and that sample pins the way
+until it leaves the reorder buffer.
+
+- The sample commits its way in the allocation cycle, and the next lookup reads its pins four cycles later.
+- It cannot leave before its fill commits, and the entry is freed in the cycle after the commit. The earliest replay
+  also falls in that cycle, so the pin and the entry end at the same edge.
+- A hit released from its reserved slot commits no pin, but it has no miss either.
+
+So every way with a fill in flight is also pinned, and the exclusion is redundant in the RTL as in the interface. A
+simulation copy of the lookup that flagged an in-flight way without a pin raised no flag in any run, while about
+59,000 corner lookups met a set with a way in flight. The exclusion stays in the design as a second guard and needs
+no bench run of its own. It would become live if pins were ever released before the replay read.
