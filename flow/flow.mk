@@ -57,8 +57,9 @@ define stamp
 endef
 
 # $(call backend_rules,LEVEL,PREFIX,ENV,PLATFORM_FILES): clock tree, global
-# route, detailed route, final database and GDS, for both levels. Hold is
-# repaired at SS and FF together.
+# route, detailed route, a timing ECO on the extracted routed database (which
+# leaves it as it is when nothing misses), final database and GDS, for both
+# levels. Hold is repaired at SS and FF together.
 REPAIR_CORNERS := SS FF
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -84,7 +85,13 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route
 	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl > $(BUILD)/$(1)/6_route.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1)
 
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_route.odb FORCE
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/eco.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/stamps/eco
+	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1)
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_eco.odb FORCE
 	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/final.tcl)
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
 	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
@@ -105,8 +112,9 @@ $(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $$(foreach block,$$(BLOCKS_
 $(2)-cts: $(BUILD)/$(1)/5_cts.odb
 $(2)-grt: $(BUILD)/$(1)/6_grt.odb
 $(2)-route: $(BUILD)/$(1)/6_route.odb
+$(2)-eco: $(BUILD)/$(1)/6_eco.odb
 $(2)-final: $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.gds
-.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
 endef
 
 # The slice's hand-off views come from its final database. VIEW_STAGE=4_place

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 # CHECKS
 check_placement -verbose

@@ -41,7 +41,14 @@ if {$repair_at_global_route} {
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion_args
+  # The incremental route can stop on a wrapped edge usage (GRT-0228, usage
+  # 65535 against 3,300 on the slice of run 12), a known fault of its usage
+  # bookkeeping. Every net is then routed again from the start.
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$congestion_args} message]} {
+    puts "incremental global route stopped: $message"
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_repair.rpt \
+      {*}$congestion_args
+  }
   log_step repair
 }
 

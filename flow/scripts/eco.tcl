@@ -1,0 +1,134 @@
+source [file join [file dirname [info script]] platform.tcl]
+set scripts [file dirname [info script]]
+set level_dir [file dirname $::env(CONFIG)]
+
+proc log_step {name} {
+  puts [format "step: %-24s %6.0f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+}
+set stage_start [clock milliseconds]
+
+read_db $build/6_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $scripts/constraints.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# EXTRACTED PARASITICS
+# The routed database is extracted with the kit's rules, as sign-off does, and
+# each corner reads the result.
+define_process_corner -ext_model_index 0 X
+proc extracted {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+extracted $build/6_eco.spef
+log_step extraction
+
+proc worst {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]
+}
+set setup_before [worst max]
+set hold_before [worst min]
+puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# TIMING ECO
+# The last misses are mended on the routed database. Repair sees the
+# extracted wires, the cells that it adds or resizes are legalised with every
+# other cell locked, and only the nets on their pins lose their wires.
+if {$setup_before < 0 || $hold_before < 0} {
+  remove_fillers
+  set masters {}
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  # Setup is mended by sizing and Vt alone: rebuffering builds its trees from
+  # global routes, which a routed database read afresh does not have (RSZ-0074).
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
+
+  # Global route gives the guides again. The detailed router keeps every wire
+  # that is left and routes the nets whose wires were taken off.
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  set congestion_iterations 50
+  set congestion_args {}
+  set repair_at_global_route 0
+  if {[file exists $level_dir/grt.tcl]} {
+    source $level_dir/grt.tcl
+  }
+  global_route -congestion_iterations $congestion_iterations {*}$congestion_args
+  log_step repair
+
+  set_thread_count 8
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  log_step detailed_route
+
+  filler_placement [concat {*}[lmap vt $vt_list {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  check_placement -verbose
+  global_connect
+
+  extracted $build/6_eco.spef
+  puts [format "after the eco: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
+    [worst max] $setup_before [worst min] $hold_before]
+}
+
+# REPORTS
+set timing_report $reports/eco_timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input fanout} -digits 1 >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
+report_design_area
+
+write_db $build/6_eco.odb
