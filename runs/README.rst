@@ -27,6 +27,14 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 13     dce_top     placement    -43.7       -0.81      not run    not run   not run   26,873   --      `top_clock_tree.rst`
 13     dce_top     clock tree   -212.1      -24.5      -2.2       not run   not run   --       --      `top_clock_tree.rst`
 13     dce_top     global rte   -485        --         -174       2,550     not run   --       --      `first_signoff.rst`
+14     dce_top     placement    -47.8       -0.41      not run    not run   not run   27,542   --      `top_clock_regions.rst`
+14     dce_top     clock tree   -40.7       -0.27      +1.2       not run   not run   --       --      `top_clock_regions.rst`
+14     dce_top     global rte   -328.1      --         -10.5      0         not run   --       --      `top_channels.rst`
+15     dce_top     placement    -18.1       -0.078     not run    not run   not run   27,995   --      `top_channels.rst`
+15     dce_top     clock tree   -86.7       -0.77      -2.1       not run   not run   --       --      `top_channels.rst`
+15     dce_top     global rte   -70.0       -6.78      -10.3      0         not run   --       --      `top_channels.rst`
+12     dce_slice   placement    -1.6        -0.002     not run    not run   not run   41,204   --      `top_channels.rst`
+12     dce_slice   clock tree   -6.4        -0.017     -30.7      not run   not run   --       --      `top_channels.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the

@@ -15,11 +15,11 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 *`dce_top` after placement (run 9 in the table of runs), 409.3 x 432.0 um: the spine with the eight top SRAMs on the west,
 the four slices, and the notch for the NPU's DMA block in orange. `runs/dce_slice_place.png` shows a slice.*
 
-**The design is not signed off.** The slice has been routed to GDS and through a whole `signoff run` (run 11),
-which passes 22 checks, DRC and LVS among them, and fails IR drop, setup slack, one port register's skew and the
-slew of the unbuffered `scan_en`. The top has been placed, given a clock tree and routed globally (run 13), but not
-routed in detail, so its whole run, flat timing and the flat IR sum are still to come. Every miss stands in
-`signoff/pending`.
+**The design is not signed off.** The RTL is frozen (see *Specification of guangxi-dce*, section RTL freeze). The
+slice has been routed to GDS and through a whole `signoff run` on the RTL before the freeze (run 11), which passes 22
+checks, DRC and LVS among them, and fails IR drop, setup slack, one port register's skew and the slew of the then
+unbuffered `scan_en`. The frozen slice (run 12) and the top (run 15, on run 11's slice) are routed as described
+below. Every miss stands in `signoff/pending`.
 
 ## Targets and measured figures
 
