@@ -27,6 +27,55 @@ fault, and every run passes on the design itself.
   they fall within 3 cycles. With the change of mutant 19 in the read master's arbiter, slice 3 reads 27 cycles after
   slice 0. The draw put that change in the address generator's arbiter instead, where it passes this check.
 
+Victim order
+------------
+
+``test=set_conflict`` ends with the layer ``victim_order``, which checks the victim rule of *Interface of
+guangxi-dce* in every bank of every slice with a read count that can be worked out by hand. Each bank sees the
+sequence a b c d e a e b c d g a b c of lines in its set 9, one line a step. A step is the first, second or third
+pixel of a slice's run of eight, and only its taps 0 to 3 sample, each exactly on one line, so tap ``b`` looks up
+the bank ``b`` line and no other corner. The other taps and pixels look up nothing.
+
+A step's lookups must not see a pin from an earlier step, so the load stream holds each step's offset words back
+until the step before it has finished. It waits 150 cycles before the second and third step of a run and 350 before
+the first, which comes after the five pixels of the previous run that look up nothing. The reorder buffer holds 16
+samples and a pixel has 9, so every sample of a step has left it long before the next step's first lookup. Only the
+third pixel's last sample can wait there for the partial sum buffer, and it looks up nothing.
+
+Under the rule the bank reads 13 lines and hits once:
+
+=====  ====  ======  ===  ======================
+Step   Line  Result  Way  Pointer after the step
+=====  ====  ======  ===  ======================
+1      a     miss    0    1
+2      b     miss    1    2
+3      c     miss    2    3
+4      d     miss    3    0
+5      e     miss    0    1
+6      a     miss    1    2
+7      e     hit     0    2
+8      b     miss    2    3
+9      c     miss    3    0
+10     d     miss    0    1
+11     g     miss    1    2
+12     a     miss    2    3
+13     b     miss    3    0
+14     c     miss    0    1
+=====  ====  ======  ===  ======================
+
+The generator runs the same rule over the case to write each slice's reads in order. The testbench checks the
+order of every slice's reads by the slice field of ``m_axi_arid``, and HITS against 16 (four banks in four slices).
+
+If the pointer read from the tag word loses bit 0, step 6 takes way 0 from pointer 0 and evicts e. Lines a and e
+then evict each other in way 0 while b, c and d stay put, so the bank reads 9 lines. Every other stuck or inverted
+pointer bit changes the count by at least three. A copy of the RTL with bit 0 cleared in bank 0 of every slice
+fails this layer on its own in every slice at step 7, where bank 0 reads e again instead of hitting it. In the whole
+run the same copy already fails the ``serial`` layer.
+The ``serial`` layer meets such faults only late, where its order also depends on pins, so ``victim_order`` is kept
+as the plain check of the rule.
+
+The layer does not catch mutant 0, which is equivalent (see the table below). The top still catches 25 of 30.
+
 Slice
 -----
 
@@ -75,8 +124,9 @@ Top
    * - 0
      - ``dce_slice_lookup.sv:300``
      - In slice 1, bit 0 of bank 0's ``s3_pointer`` is cleared instead of held while ``s2_valid`` is low.
-     - Equivalent. The pointer is read only in the allocation cycle right after it is loaded, and lookups are at least
-       four cycles apart.
+     - Equivalent. The change reaches only the held value. The victim is used only while ``s3_valid`` is high, and
+       ``s3_valid`` rises only at an edge where ``s2_valid`` is high, which also loads the pointer from the tag word.
+       A copy of the RTL with the change in every slice passes every run, ``victim_order`` included.
    * - 2
      - ``dce_psum_collector.sv:145``
      - ``active`` stays set after the layer's last word.

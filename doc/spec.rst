@@ -509,15 +509,17 @@ Run                 Case
 ``wide_map``        64-wide map with 4 cgs, reports fills a sample and pixel_cycles
 ``edges``           layers whose samples fall at and beyond the map's edges
 ``backpressure``    random stalls on the AXI, load, partial sum and ring interfaces
-``set_conflict``    5 cgs of one corner in one set, with the miss queue and reorder buffer full
-``fill_timing``     back-to-back fills to one slice during hits, a fill in each lookup cycle 0 to 4, and a
-                    lookup one cycle behind the miss that evicts its line
+``set_conflict``    5 cgs of one corner in one set, with the miss queue and reorder buffer full, and a sequence
+                    of lines through one set of every bank whose read order follows from the victim rule
+``fill_timing``     back-to-back fills to one slice during hits, a fill in each lookup cycle 0 to 4, a lookup
+                    one cycle behind the miss that evicts its line, and a burst of fills that runs the fill buffer
+                    full
 ``layers``          back-to-back layers with different weights, including a layer loaded in full before its start
 ``core_reset``      core reset alone in mid-layer, every valid and ready output in the cycle after ``rst_n`` falls,
                     and a transfer in the first cycle after the reset
 ``ring_reset``      ring reset alone after one start and after two, busy until the first snapshot, and a ring access
                     in the first cycle after the reset
-``partial_group``   a layer whose last group of 32 pixels is partial
+``partial_group``   a layer whose last group of 32 pixels is partial, and the slices' first line reads in turn
 ``registers``       every register through the ring, unused addresses and a start written while busy
 ==================  ==========================================================================================
 

@@ -244,6 +244,44 @@ def serial_plan(rng):
     return pick
 
 
+VICTIM_SET = 9
+VICTIM_SEQUENCE = "abcdeaebcdgabc"
+
+
+def victim_plan(rng):
+    """Every bank of every slice runs one sequence of six lines through one set, one line a step.
+
+    Tap b of a step samples its bank b line exactly, so the banks never pin each other's ways. A step is the only
+    pixel in flight, so each slice's reads follow from the victim rule alone.
+    """
+    width, height = 64, 32
+    letters = sorted(set(VICTIM_SEQUENCE))
+    banks = []
+    for bank in range(4):
+        lines = [(x, y) for y in range(height) for x in range(width)
+                 if dm.cache_place(x, y, 0)[:2] == (bank, VICTIM_SET)]
+        banks.append(dict(zip(letters, lines)))
+    steps = [[banks[bank][letter] for bank in range(4)] + [None] * 5 for letter in VICTIM_SEQUENCE]
+
+    def pick(layer, pixel, tap):
+        group, index = divmod(pixel, dm.GROUP_PIXELS)
+        index %= dm.RUN_PIXELS
+        step = STEPS_PER_GROUP * group + index
+        line = steps[step][tap] if index < STEPS_PER_GROUP and step < len(steps) else None
+        if line is None:
+            return toward(layer, pixel, tap, -32, -32, 0)
+        return toward(layer, pixel, tap, 16 * line[0], 16 * line[1], rng.randint(1, 255))
+
+    # the first step of a run waits out the other slices' runs of the group before it
+    pick.gaps = {}
+    for step in range(len(steps)):
+        group, index = divmod(step, STEPS_PER_GROUP)
+        for s in range(dm.SLICES):
+            pick.gaps[3 * (dm.GROUP_PIXELS * group + dm.RUN_PIXELS * s + index)] = 350 if index == 0 else 150
+    pick.rows = (len(steps) + STEPS_PER_GROUP - 1) // STEPS_PER_GROUP
+    return pick
+
+
 # CASES
 
 def layout(kind, width, height, cgs):
@@ -279,6 +317,7 @@ CASES = [
     ("registers", 8, 4, 1, 8, 4, 1, "rows", lambda rng: jitter(rng, 1)),
     ("serial", 64, 32, 1, 32, 48, 1, "rows", serial_plan),
     ("fill_burst", 16, 18, 1, 8, 1, 1, "planes", lambda rng: fill_burst),
+    ("victim_order", 64, 32, 1, 32, 5, 1, "rows", victim_plan),
 ]
 
 SLOW_LATENCY = 300                                  # AXI latency of the slow lines, in core cycles

@@ -834,7 +834,7 @@ module dce_tb;
     fork
       begin
         #(40000.0 + (test == "registers" ? 50000.0 : 0.0) + (test == "workload" ? 30000 : 20000) * period_ns +
-          (test == "set_conflict" ? 200000 : 0) * period_ns);
+          (test == "set_conflict" ? 230000 : 0) * period_ns);
         fail("watchdog");
         finish_bench();
       end
@@ -1017,6 +1017,7 @@ module dce_tb;
     run_layer("miss_hits");
     fixed_latency = 4;
     run_layer("serial");
+    run_layer("victim_order");
   endtask
 
   task automatic run_fill_timing();
