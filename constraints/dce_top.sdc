@@ -79,13 +79,17 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_clock -min 0 $ring_out
 
   # Chain ports carry no data in this mode, since scan_en is low, but every
-  # endpoint must be held to a clock. They take no external delay, because
-  # the chains of the northern slices run 400 um to the south edge, and the
-  # shift mode times them at the tester's figures.
-  set_input_delay {*}$core_clock 0 $core_scan_in
-  set_output_delay {*}$core_clock 0 $core_scan_out
-  set_input_delay {*}$ring_clock 0 $ring_scan_in
-  set_output_delay {*}$ring_clock 0 $ring_scan_out
+  # endpoint must be held to a clock. They take 200 ps outside, because the
+  # chains of the northern slices run 400 um to the south edge and missed the
+  # AXI figures by 87 ps, and the shift mode times them at the tester's.
+  set_input_delay {*}$core_clock -max 200 $core_scan_in
+  set_input_delay {*}$core_clock -min 0 $core_scan_in
+  set_output_delay {*}$core_clock -max 200 $core_scan_out
+  set_output_delay {*}$core_clock -min 0 $core_scan_out
+  set_input_delay {*}$ring_clock -max 200 $ring_scan_in
+  set_input_delay {*}$ring_clock -min 0 $ring_scan_in
+  set_output_delay {*}$ring_clock -max 200 $ring_scan_out
+  set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
   # Both resets are asynchronous, bounded below. Each is also given its
   # clock at zero delay, so that every endpoint behind it has one; the bound

@@ -17,18 +17,18 @@ sdc = ["constraints/dce_top.sdc"]
 # PORTS
 # In the functional mode the chain ports carry no data, and both resets are
 # asynchronous with a set_max_delay. They get these figures, so that every
-# endpoint has a clock. The chain ports take no external delay there, since
-# the shift mode times them at the tester's figures. The ring reset also
+# endpoint has a clock. The chain ports take 200 ps there, since the shift
+# mode times them at the tester's figures. The ring reset also
 # gates ring_out_valid, and takes the ring inputs' budget for it.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "rst_n"
