@@ -60,3 +60,21 @@ global route then reached +0.04 ps setup and +10 ps hold, but the incremental ro
 
 A usage of 65,535 is a wrapped counter in the router's incremental bookkeeping, not congestion: the first route of
 the stage had no overflow. The stage now routes every net again when the incremental route stops.
+
+Run 15's detailed route
+-----------------------
+
+The top's first detailed route came down from 16,637 violations after the first pass to 43 after the eighth, in 55
+minutes, and then stayed at 43 through the router's passes on stubborn tiles, which grew the process to 31 GB. With
+the slice's route running beside it, the machine ran out of memory and the kernel stopped the top's router:
+
+::
+
+  [INFO DRT-0195] Start 9th stubborn tiles iteration.
+      Completing 40% with 43 violations.
+      elapsed time = 00:07:54, memory = 26179.59 (MB).
+  Killed
+  Out of memory: Killed process 2358 (openroad.bin) total-vm:32062544kB, anon-rss:31384136kB
+
+No database was written. The route stage now stops after 24 passes, which is past the point where both levels had
+reached their last figure, and leaves what is left to its report.

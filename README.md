@@ -27,24 +27,26 @@ Slacks and IR drop rest on the SRAMs' typical-only views and power estimates, so
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 11 |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 11 |
-| slice setup at SS, extracted | 0 ps | -45.7 ps, 130 endpoints, TNS -1.48 ns | sign-off run 11, 8c57074 |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, frozen RTL |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, frozen RTL |
+| slice setup at SS, extracted | 0 ps | -45.7 ps, 130 endpoints, TNS -1.48 ns (before the freeze) | sign-off run 11, 8c57074 |
+| slice setup at SS, frozen RTL | 0 ps | -1.6 ps placed, -6.4 ps after the clock tree, -84.2 ps after global route (@SLICE12@) | run 12 |
 | slice hold at SS and FF | 0 ps | +0.8 ps | sign-off run 11 |
-| slice IR drop | 0.7% a rail | VDD 1.63%, VSS 1.29% | sign-off run 11 |
+| slice IR drop | 0.7% a rail | VDD 1.63%, VSS 1.29% at the old strap pitch | sign-off run 11 |
 | slice DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | sign-off run 11 |
 | hash to tag address slack (late change) | at least 80 ps | 460.5 ps | `make hash-slack`, run 11 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 11, CI |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 19, top 26 and 18 | sign-off run 11, CI |
-| slice placed WNS at SS | -47 ps | -28.9 ps, TNS -0.029 ns | run 11 |
-| top placed WNS at SS | -47 ps | -45.4 ps (run 9), -43.7 ps (run 13), TNS -0.81 ns | runs 9 and 13 |
-| top setup and hold | 0 ps | -485 ps and -174 ps at global route, before repair | run 13 |
-| top global route overflow | 0 | 2,550, 2,417 of it on M5 | run 13 |
-| cells, slice | about 26,000 | 39,292 at synthesis, 43,904 routed (`COLUMNS` = 2) | sign-off run 11 |
-| cells, top's own logic | about 14,000 | 26,873 placed | run 13 |
-| slice outline | 1.3:1 at 54% | die 173.5 x 134.5 um, core 169.2 x 130.1 um, 54% at floorplan | run 11 |
-| top outline | L, notch 30% of the box, channels at most 12 um | 409.3 x 432.0 um, notch 30.1% (x >= 221.67, y >= 148.61 um), channels 11.84 to 11.99 um | run 13 |
-| SLVT share | at most 32% of cells | 14.8% (slice, routed), 10.6% (top, placed) | runs 11 and 13 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, frozen RTL |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, top 25 and 18 (listed miss) | function checks, frozen RTL |
+| top setup at SS | 0 ps | @TOPSETUP@ | @TOPRUN@ |
+| top hold at SS and FF | 0 ps | @TOPHOLD@ | @TOPRUN@ |
+| top DRC, LVS, routing | clean | @TOPDRC@ | @TOPRUN@ |
+| top IR drop | 2.3% a rail | @TOPIR@ | @TOPRUN@ |
+| flat timing, both levels | 0 ps | @FLAT@ | `make flat-timing` |
+| cells, slice | about 26,000 | 41,204 placed (`COLUMNS` = 2) | run 12 |
+| cells, top's own logic | about 14,000 | 27,995 placed, 1,161 of them channel repeaters | run 15 |
+| slice outline | 1.3:1 at 54% | die 174.204 x 135.000 um, core 169.884 x 130.680 um, fixed at the freeze | run 12 |
+| top outline | L, notch 30% of the box, channels at most 12 um | 409.3 x 432.0 um, notch 30.1% (x >= 221.67, y >= 148.61 um), channels 11.84 to 11.99 um, on run 11's slice | run 15 |
+| SLVT share | at most 32% of cells | 13.9% (slice, placed), 9.4% (top, placed) | runs 12 and 15 |
 | slice power at TT | -- | 73.9 mW, 59.6 mW of it SRAM estimates | sign-off run 11 |
 
 ## Using the repository
