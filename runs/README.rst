@@ -41,6 +41,6 @@ Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the t
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own
 abstract from runs 3 and 6. Runs 6 and 7 are the first with the fan-out bound of 32 and repeaters every 150 um.
 
-The pictures are runs 6 and 9. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
+The pictures are runs 12 and 15. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
 above the channel mouths, standard-cell density in grey. ``dce_top_place.png``: the spine with its eight SRAMs on the
-west, the four slices, and the notch in orange.
+west, the four slices, the notch in orange, and the channel repeaters to slice 3 in three clusters.
