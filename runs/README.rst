@@ -35,7 +35,11 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 15     dce_top     global rte   -70.0       -6.78      -10.3      0         not run   --       --      `top_channels.rst`
 12     dce_slice   placement    -1.6        -0.002     not run    not run   not run   41,204   --      `top_channels.rst`
 12     dce_slice   clock tree   -6.4        -0.017     -30.7      not run   not run   --       --      `top_channels.rst`
+12     dce_slice   global rte   -84.2       -2.66      -33.5      0         not run   --       --      `top_channels.rst`
+15     dce_top     detail rte   --          --         --         0         43 (a)    --       --      `top_channels.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
+
+(a) the router's own count when it ran out of memory, with no database written; a second route was not finished.
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

@@ -59,7 +59,10 @@ global route then reached +0.04 ps setup and +10 ps hold, but the incremental ro
   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (13, 190) usage=65535 limit=3300
 
 A usage of 65,535 is a wrapped counter in the router's incremental bookkeeping, not congestion: the first route of
-the stage had no overflow. The stage now routes every net again when the incremental route stops.
+the stage had no overflow. The stage now routes every net again when the incremental route stops. On run 12 that full
+route had no overflow either, but its wires differ from the ones that repair saw, and the stage ended at -84.2 ps
+(TNS -2.66 ns) and -33.5 ps hold, which the ECO stage is there to mend on the extracted routes. Run 12's detailed
+route was paused to give the top's route the machine and was not finished in this pass.
 
 Run 15's detailed route
 -----------------------
