@@ -39,7 +39,7 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 15     dce_top     detail rte   --          --         --         0         43 (a)    --       --      `top_channels.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
-(a) the router's own count when it ran out of memory, with no database written; a second route was not finished.
+(a) the router's own count when it ran out of memory, twice, with no database written.
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

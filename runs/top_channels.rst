@@ -79,5 +79,8 @@ the slice's route running beside it, the machine ran out of memory and the kerne
   Killed
   Out of memory: Killed process 2358 (openroad.bin) total-vm:32062544kB, anon-rss:31384136kB
 
-No database was written. The route stage now stops after 24 passes, which is past the point where both levels had
-reached their last figure, and leaves what is left to its report.
+No database was written. A second route, capped at 24 passes, took the same course (16,637, 4,271, 3,590, 392, 79,
+50, 44, 43, 43) and was stopped the same way in its tenth pass at 26 GB, with the paused slice route holding 18 GB
+beside it. The router turns to stubborn tiles from its tenth pass, so the stage now stops after nine and leaves what
+is left to its report, and the top's route is to run alone on the machine. The 43 violations were never written
+out, so their kind is still to be read.

@@ -13,12 +13,12 @@ set block [ord::get_db_block]
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 # Detailed routing is the longest stage, so it gets eight threads, a fixed
-# count that keeps its result repeatable. The routers' last passes on
-# stubborn tiles took the top from 43 violations to 43 in 30 minutes and grew
-# to 31 GB, so the stage stops after 24 passes and leaves what is left to the
-# report.
+# count that keeps its result repeatable. From its tenth pass the router
+# works on stubborn tiles, which held the top at 43 violations while it grew
+# past 26 GB and ran out of memory twice, so the stage stops after nine passes
+# and leaves what is left to its report.
 set_thread_count 8
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 9 -verbose 1
 log_step detailed_route
 
 # The kit's LEF carries no antenna rules, so this is expected to find nothing.
