@@ -40,7 +40,7 @@ Slacks and IR drop rest on the SRAMs' typical-only views and power estimates, so
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, top 25 and 18 (listed miss) | function checks, frozen RTL |
 | top setup at SS | 0 ps | -18.1 ps placed, -86.7 ps after the clock tree, -70.0 ps after global route, TNS -6.78 ns | run 15 |
 | top hold at SS and FF | 0 ps | -10.3 ps after global route | run 15 |
-| top routing | no overflow, clean detailed route | 0 global-route overflow; the first detailed route reached 43 violations before it ran out of memory, the second was not finished | run 15 |
+| top routing | no overflow, clean detailed route | 0 global-route overflow; two detailed routes reached 43 violations in eight passes and ran out of memory in the router's stubborn-tile passes, so the stage now stops after nine | run 15 |
 | top IR drop | 2.3% a rail | not measured: needs the top's whole run | -- |
 | flat timing, both levels | 0 ps | not run: needs the top's final netlist and parasitics | -- |
 | cells, slice | about 26,000 | 41,204 placed (`COLUMNS` = 2) | run 12 |
