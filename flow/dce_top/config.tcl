@@ -92,7 +92,11 @@ set repair_timing_args {-skip_buffer_removal}
 set clock_port clk
 set register_tree_macros {fakeram_256x128 fakeram7_256x34}
 set root_fed_macros {dce_slice}
-set block_insertion_delay 281       ;# ps, the slice's mean clock arrival at its port registers at SS
+# The slice's mean clock arrival at its port registers at SS: 281 ps on run
+# 11's slice, whose routed registers read within 3 ps of its tree estimate;
+# the gate balance of run 13's tree moved the slice's register mean from 250
+# to 281 ps, so 31 ps more.
+set block_insertion_delay 312       ;# ps
 set delay_tolerance 10              ;# ps
 set branch_east_of 48.0             ;# um, the spine's east edge
 set setup_margin 0

@@ -181,6 +181,149 @@ repair_clock_nets
 detailed_placement
 log_step macro_clocks
 
+# CLOCK ARRIVALS
+# Each register of the clock port's domain is traced up its tree through
+# buffers and clock gates, so that gated and free registers can be told apart.
+# Registers are found in the database, since STA's names of registers with
+# bit indices do not match the database's.
+set ::clock_tree_built 1
+source $scripts/constraints.tcl
+set_wire_rc -clock -layer M5
+set ::delay_cell BUFx4_ASAP7_75t_$primary
+set delay_index 0
+if {![info exists gate_tolerance]} {
+  set gate_tolerance 10    ;# ps, about half a delay buffer
+}
+
+proc clock_source {net} {
+  set gate ""
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUFx* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $gate]
+    }
+  }
+  return [list [$net getName] $gate]
+}
+# Returns a dict: gate name (empty for free registers) -> list of arrivals.
+proc register_arrivals {} {
+  set sources {}
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {![dict exists $sources $net]} {
+      dict set sources $net [clock_source $net]
+    }
+    lassign [dict get $sources $net] root gate
+    if {$root ne $::clock_port} {
+      continue
+    }
+    dict lappend arrivals $gate [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  }
+  return $arrivals
+}
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+proc register_median {} {
+  return [median [concat {*}[dict values [register_arrivals]]]]
+}
+proc delay_before {iterms location prefix} {
+  global block delay_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] ${prefix}_$delay_index]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+  set net [odb::dbNet_create $block clknet_${prefix}_$delay_index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr delay_index
+  estimate_parasitics -placement
+  return [$buffer findITerm A]
+}
+
+# GATE BALANCE
+# The tree builder balances the clock gates' subtrees against the free
+# registers coarsely: after run 12's tree the slice's gated registers (3,729
+# of 4,995, behind 16 gates) were clocked up to 25 ps before the free ones,
+# and run 15's top's up to 99 ps; at global route the worst paths of both
+# levels ran from a free register into a gated one (-84 ps and -70 ps) and
+# the slice's hold repair stalled on scan paths the other way. Each gate whose
+# registers' median arrival is early is delayed at its clock pin, gates on one
+# net sharing each delay buffer, until it is within the tolerance of the free
+# registers' median.
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set free_median [median [dict get $arrivals ""]]
+set gate_nets {}
+foreach gate [dict keys $arrivals] {
+  if {$gate eq ""} {
+    continue
+  }
+  set early [expr {$free_median - [median [dict get $arrivals $gate]]}]
+  set clk_iterm [[$block findInst $gate] findITerm CLK]
+  set clk_pin [get_pins "$gate/CLK"]
+  dict set gate_need $gate [list $early $clk_iterm $clk_pin [get_property $clk_pin arrival_max_rise]]
+  dict lappend gate_nets [[$clk_iterm getNet] getName] $gate
+  puts [format "clock gate %s: %d registers, median %.1f ps, %.1f ps before the free registers (%.1f ps)" \
+    $gate [llength [dict get $arrivals $gate]] [median [dict get $arrivals $gate]] $early $free_median]
+}
+set gate_buffers 0
+dict for {net_name gates} $gate_nets {
+  while {$gate_buffers < 400} {
+    set late_iterms {}
+    set sum_x 0
+    set sum_y 0
+    foreach gate $gates {
+      lassign [dict get $gate_need $gate] early clk_iterm clk_pin start
+      set added [expr {[get_property $clk_pin arrival_max_rise] - $start}]
+      if {$early - $added > $gate_tolerance} {
+        lappend late_iterms $clk_iterm
+        lassign [[$clk_iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $late_iterms] == 0} {
+      break
+    }
+    set count [llength $late_iterms]
+    delay_before $late_iterms [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] clkdelay_gate
+    incr gate_buffers
+  }
+}
+set arrivals [register_arrivals]
+set free_median [median [dict get $arrivals ""]]
+set worst 0
+dict for {gate values} $arrivals {
+  if {$gate ne ""} {
+    set worst [expr {max($worst, abs([median $values] - $free_median))}]
+  }
+}
+puts [format "after gate balance: %d delay buffers, free registers' median %.1f ps, gated medians within %.1f ps of it" \
+  $gate_buffers $free_median $worst]
+detailed_placement
+log_step gate_balance
+
 # BLOCK BALANCE
 # A block's registers are clocked its own insertion delay after its clock
 # pin, so each pin should be reached that long before the median of the top's
@@ -188,24 +331,6 @@ log_step macro_clocks
 # notch is, the register tree is delayed behind the root instead, and the
 # other blocks' feeds are then delayed to match.
 if {[llength $root_clock_pins] > 0} {
-  set ::clock_tree_built 1
-  source $scripts/constraints.tcl
-  set_wire_rc -clock -layer M5
-  set ::delay_cell BUFx4_ASAP7_75t_$primary
-
-  proc register_median {} {
-    set arrivals {}
-    foreach pin [get_pins -hierarchical */CLK] {
-      set name [get_full_name $pin]
-      set inst [[ord::get_db_block] findInst [file dirname $name]]
-      if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]] &&
-          [get_full_name [get_property $pin clocks]] eq $::clock_port} {
-        lappend arrivals [get_property $pin arrival_max_rise]
-      }
-    }
-    set arrivals [lsort -real $arrivals]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  }
   proc block_arrivals {} {
     set arrivals {}
     foreach iterm $::root_clock_pins {
@@ -214,25 +339,7 @@ if {[llength $root_clock_pins] > 0} {
     }
     return $arrivals
   }
-  proc delay_before {iterms location prefix} {
-    global block delay_index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] ${prefix}_$delay_index]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
-    set net [odb::dbNet_create $block clknet_${prefix}_$delay_index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr delay_index
-    estimate_parasitics -placement
-    return [$buffer findITerm A]
-  }
   set delay_index 0
-
   estimate_parasitics -placement
   set median [register_median]
   set arrivals [block_arrivals]

@@ -48,6 +48,22 @@ if {$repair_at_global_route} {
     puts "incremental global route stopped: $message"
     global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_repair.rpt \
       {*}$congestion_args
+    # The repair above was judged on parasitics in which the changed nets had
+    # only placement estimates; after the full route run 12's slice read
+    # -84.2 ps where the repair had left +0.04 ps. One more round on the new
+    # routes sizes cells only, so that no net is added but the hold buffers,
+    # and every net is routed once more.
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_repair.rpt \
+      {*}$congestion_args
   }
   log_step repair
 }
