@@ -82,11 +82,15 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$primary -buf_list $clock_buffe
   -sink_clustering_enable -repair_clock_nets
 log_step clock_tree
 
-# Each macro gets a clock buffer of its own, driven from the register tree two
-# levels above the closest leaf buffer, so that the macro's latency is near
-# the registers'. Hung on a leaf net, the macro pins slowed the leaf by 60 ps,
-# and fed one level above the leaf, the macros were clocked 100 ps after the
-# registers.
+# Each macro gets a clock buffer of its own, placed on the closest leaf
+# buffer and fed from that leaf's input net, so that the macro is clocked
+# about when the leaf's registers are and the feed net gains no long branch.
+# Hung on a leaf net, the macro pins slowed the leaf by 60 ps. With the
+# buffer at the macro's pin, fed one level above the leaf, the macros were
+# clocked 100 ps after the registers; fed two levels above, all eight of the
+# slice's macros hung on one upper net of the tree (run 13), which at global
+# route reached them with a 435 ps slew and 145 ps of wire (setup -129 ps,
+# hold -108 ps at the tag macros).
 proc buffered_from {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -133,13 +137,9 @@ foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set upper [$feed getFirstOutput]
-  if {$upper ne "NULL" && [string match BUFx* [[[$upper getInst] getMaster] getName]]} {
-    set feed [[[$upper getInst] findITerm A] getNet]
-  }
 
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block clknet_macro_$index]
@@ -265,51 +265,45 @@ proc delay_before {iterms location prefix} {
 # The tree builder balances the clock gates' subtrees against the free
 # registers coarsely: after run 12's tree the slice's gated registers (3,729
 # of 4,995, behind 16 gates) were clocked up to 25 ps before the free ones,
-# and run 15's top's up to 99 ps; at global route the worst paths of both
-# levels ran from a free register into a gated one (-84 ps and -70 ps) and
-# the slice's hold repair stalled on scan paths the other way. Each gate whose
-# registers' median arrival is early is delayed at its clock pin, gates on one
-# net sharing each delay buffer, until it is within the tolerance of the free
-# registers' median.
+# and the top's up to 58 ps; at global route the worst paths of both levels
+# ran from a free register into a gated one (-84 ps and -70 ps) and the
+# slice's hold repair stalled on scan paths the other way. Each gate whose
+# registers' median arrival is early is delayed by buffers at its output,
+# one at a time, until it is within the tolerance of the free registers'
+# median. A buffer shared by the gates of one net and placed between them
+# added 35 ps or more a step on the slice of run 13; one ahead of each gate's
+# clock pin added 45 to 62 ps on the top, since that pin's slew is high. The
+# gate's output has the low slew of a short net, so a step there is smaller.
 estimate_parasitics -placement
 set arrivals [register_arrivals]
 set free_median [median [dict get $arrivals ""]]
-set gate_nets {}
+set gate_buffers 0
 foreach gate [dict keys $arrivals] {
   if {$gate eq ""} {
     continue
   }
   set early [expr {$free_median - [median [dict get $arrivals $gate]]}]
-  set clk_iterm [[$block findInst $gate] findITerm CLK]
-  set clk_pin [get_pins "$gate/CLK"]
-  dict set gate_need $gate [list $early $clk_iterm $clk_pin [get_property $clk_pin arrival_max_rise]]
-  dict lappend gate_nets [[$clk_iterm getNet] getName] $gate
-  puts [format "clock gate %s: %d registers, median %.1f ps, %.1f ps before the free registers (%.1f ps)" \
-    $gate [llength [dict get $arrivals $gate]] [median [dict get $arrivals $gate]] $early $free_median]
-}
-set gate_buffers 0
-dict for {net_name gates} $gate_nets {
-  while {$gate_buffers < 400} {
-    set late_iterms {}
-    set sum_x 0
-    set sum_y 0
-    foreach gate $gates {
-      lassign [dict get $gate_need $gate] early clk_iterm clk_pin start
-      set added [expr {[get_property $clk_pin arrival_max_rise] - $start}]
-      if {$early - $added > $gate_tolerance} {
-        lappend late_iterms $clk_iterm
-        lassign [[$clk_iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
+  set gate_inst [$block findInst $gate]
+  set loads {}
+  foreach iterm [[[$gate_inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
-    if {[llength $late_iterms] == 0} {
-      break
-    }
-    set count [llength $late_iterms]
-    delay_before $late_iterms [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] clkdelay_gate
-    incr gate_buffers
   }
+  set probe [lindex $loads 0]
+  set probe_pin [get_pins "[[$probe getInst] getName]/[[$probe getMTerm] getName]"]
+  set start [get_property $probe_pin arrival_max_rise]
+  set location [$gate_inst getLocation]
+  set count 0
+  while {$early - ([get_property $probe_pin arrival_max_rise] - $start) > $gate_tolerance && $count < 12} {
+    delay_before $loads $location clkdelay_gate
+    set loads [list [[$block findInst clkdelay_gate_[expr {$delay_index - 1}]] findITerm A]]
+    incr count
+  }
+  incr gate_buffers $count
+  puts [format "clock gate %s: %d registers, median %.1f ps, %.1f ps before the free registers (%.1f ps), %d delay buffers adding %.1f ps" \
+    $gate [llength [dict get $arrivals $gate]] [median [dict get $arrivals $gate]] $early $free_median $count \
+    [expr {[get_property $probe_pin arrival_max_rise] - $start}]]
 }
 set arrivals [register_arrivals]
 set free_median [median [dict get $arrivals ""]]
