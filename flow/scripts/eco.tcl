@@ -108,11 +108,11 @@ if {$setup_before < 0 || $hold_before < 0} {
   global_route -congestion_iterations $congestion_iterations {*}$congestion_args
   log_step repair
 
-  # The touched nets get the route stage's nine passes. The router's later,
+  # The touched nets get the route stage's passes 0 to 8. The router's later,
   # stubborn-tile passes left the top's last 43 violations as they were while
   # its memory grew past 26 GB (run 15).
   set_thread_count 8
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 9 -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
   log_step detailed_route
 
   filler_placement [concat {*}[lmap vt $vt_list {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
