@@ -41,8 +41,26 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 # The last misses are mended on the routed database. Repair sees the
 # extracted wires, the cells that it adds or resizes are legalised with every
 # other cell locked, and only the nets on their pins lose their wires.
-if {$setup_before < 0 || $hold_before < 0} {
+# ECO_REPAIR=0 writes the routed database through unchanged, with its
+# reports, for a whole sign-off run before the ECO's own route.
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {!$eco_repair} {
+  puts "eco: repair left out (ECO_REPAIR=0)"
+}
+if {$eco_repair && ($setup_before < 0 || $hold_before < 0)} {
   remove_fillers
+  # The routed database keeps its global routes, so the global router starts
+  # from them, and at the end routes only the nets that the ECO changed. A
+  # full global route here gave every net new guides, and the detailed
+  # router then counted 1.28 million violations on the slice of run 13.
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  set congestion_iterations 50
+  set congestion_args {}
+  set repair_at_global_route 0
+  if {[file exists $level_dir/grt.tcl]} {
+    source $level_dir/grt.tcl
+  }
+  global_route -start_incremental
   set masters {}
   set locations {}
   foreach inst [$block getInsts] {
@@ -89,23 +107,22 @@ if {$setup_before < 0 || $hold_before < 0} {
       }
     }
   }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
+  puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets with new guides"
+  global_route -end_incremental {*}$congestion_args
+
+  # The detailed router is then run on every signal net again, in the kept
+  # guides. Given the routed wires of the unchanged nets, it assigned tracks
+  # to every net anyway and crashed after its first pass on the slice of run
+  # 13 (checkConnectivity break on a net beside a new hold buffer, then a
+  # segmentation fault), so every signal wire is taken off first.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
   }
-  puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
-
-  # Global route gives the guides again. The detailed router keeps every wire
-  # that is left and routes the nets whose wires were taken off.
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  set congestion_iterations 50
-  set congestion_args {}
-  set repair_at_global_route 0
-  if {[file exists $level_dir/grt.tcl]} {
-    source $level_dir/grt.tcl
-  }
-  global_route -congestion_iterations $congestion_iterations {*}$congestion_args
+  puts "eco: wires taken off $unrouted nets"
   log_step repair
 
   # The touched nets get the route stage's passes 0 to 8. The router's later,
