@@ -37,14 +37,24 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 12     dce_slice   clock tree   -6.4        -0.017     -30.7      not run   not run   --       --      `top_channels.rst`
 12     dce_slice   global rte   -84.2       -2.66      -33.5      0         not run   --       --      `top_channels.rst`
 15     dce_top     detail rte   --          --         --         0         43 (a)    --       --      `top_channels.rst`
+13     dce_slice   clock tree   -0.31       -0.0004    -3.8       not run   not run   --       --      `clock_gates.rst`
+13     dce_slice   global rte   -12.5       -0.18      +0.5       0         not run   --       --      `clock_gates.rst`
+16     dce_top     placement    -9.15       -0.086     not run    not run   not run   27,871   --      `clock_gates.rst`
+16     dce_top     clock tree   -1.25       -0.007     -3.0       not run   not run   --       --      `clock_gates.rst`
+16     dce_top     global rte   -33.5       -0.53      -13.0      0         not run   --       --      `clock_gates.rst`
+13     dce_slice   detail rte   -74.5       -0.81      -3.0       0         0         --       --      `clock_gates.rst`
+16     dce_top     detail rte   --          --         --         0         58 (b)    --       --      `clock_gates.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
+
+(b) the router's count after pass 8, all on M3 against VDD or VSS; its timing was read against the slice's placed
+views only, so no timing figure stands for it.
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own
 abstract from runs 3 and 6. Runs 6 and 7 are the first with the fan-out bound of 32 and repeaters every 150 um.
 
-The pictures are runs 12 and 15. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
+The pictures are runs 12 (whose placement run 13 continues) and 16. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
 above the channel mouths, standard-cell density in grey. ``dce_top_place.png``: the spine with its eight SRAMs on the
 west, the four slices, the notch in orange, and the channel repeaters to slice 3 in three clusters.

@@ -71,3 +71,21 @@ estimate, which on run 11 read within 3 ps of the routed slice. Its placement: 2
 
 The top's worst path after global route (-33.5 ps) is the AXI master's miss-queue valid for slice 2 into
 ``u_axi.select_cg[1]_reg``: 12 repeaters on the way, a placement distance and not the multiply.
+
+Detailed route and the ECO stage
+--------------------------------
+
+Slice run 13: the route stage reached no violation in its pass 6. Extracted, the routed slice read setup -74.5 ps
+(49 endpoints, TNS -0.81 ns, worst again into ``u_lookup.s3_no_victim[3]_reg``) and hold -3.0 ps. The ECO stage
+inserted 30 hold buffers and resized 41 cells, which took setup to +0.9 ps at the repair's own estimate. Its first
+detailed route, which kept the unchanged nets' wires after a full global route, counted 1.28 million violations in
+its first pass, and a second one, after an incremental global route, assigned tracks to every net anyway and crashed
+after its first pass (checkConnectivity break, then a segmentation fault). The stage now takes every signal wire off
+and routes the whole block again in the kept guides.
+
+Top run 16: nine passes of the route stage left 58 violations (28 shorts, 28 spacing, one cut spacing, one
+end-of-line keep-out), every one on M3 between a signal and VDD or VSS, at x = 3.3 to 3.7 um along the core's
+west edge, at x = 43.0 to 43.4 um along the SRAM column's east side, and a few at the corners of the upper SRAMs:
+the M3 pads of the grid's M2 to M7 via stacks, in strips too narrow for the router to pass them. The first attempt
+at this route, set to end at pass 9, ran out of memory in that pass, which was already a stubborn-tile pass (33 GB);
+the stages now stop after pass 8.

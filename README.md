@@ -12,15 +12,19 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top after placement](runs/dce_top_place.png)
 
-*`dce_top` after placement (run 15 in the table of runs), 409.3 x 432.0 um: the spine with the eight top SRAMs on the
+*`dce_top` after placement (run 16 in the table of runs), 410.724 x 433.620 um: the spine with the eight top SRAMs on the
 west, the four slices, the notch for the NPU's DMA block in orange, and the repeaters to slice 3 at the mouth, middle
-and corner of the channel between slices 1 and 2. `runs/dce_slice_place.png` shows the frozen slice (run 12).*
+and corner of the channel between slices 1 and 2. `runs/dce_slice_place.png` shows the frozen slice (run 12's placement, which run 13 continues).*
 
 **The design is not signed off.** The RTL is frozen (see *Specification of guangxi-dce*, section RTL freeze). The
 slice has been routed to GDS and through a whole `signoff run` on the RTL before the freeze (run 11), which passes 22
 checks, DRC and LVS among them, and fails IR drop, setup slack, one port register's skew and the slew of the then
-unbuffered `scan_en`. The frozen slice (run 12) and the top (run 15, on run 11's slice) are routed globally with
-no overflow, and their detailed routes were not finished in this pass. Every miss stands in `signoff/pending`.
+unbuffered `scan_en`. On the frozen RTL both levels now have clock trees that balance the clock gates' branches and
+the SRAMs' feeds (run record *Clock gates and macro feeds in both trees*): the slice (run 13) is routed with no router
+violation and taken through the timing ECO stage to its final database, and the top (run 16, on the frozen slice
+outline) is routed with 58 router violations left on M3 beside the supply via stacks, and written to its final
+database without the ECO's repair. The whole sign-off runs of this pass are recorded below where they finished.
+Every miss stands in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -31,23 +35,23 @@ Slacks and IR drop rest on the SRAMs' typical-only views and power estimates, so
 | cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, frozen RTL |
 | cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, frozen RTL |
 | slice setup at SS, extracted | 0 ps | -45.7 ps, 130 endpoints, TNS -1.48 ns (before the freeze) | sign-off run 11, 8c57074 |
-| slice setup at SS, frozen RTL | 0 ps | -1.6 ps placed, -6.4 ps after the clock tree, -84.2 ps after global route (after the stage's full reroute; detailed route not finished) | run 12 |
-| slice hold at SS and FF | 0 ps | +0.8 ps | sign-off run 11 |
+| slice setup at SS, frozen RTL | 0 ps | -0.31 ps after the clock tree, -12.5 ps after global route, -74.5 ps extracted after detailed route (49 endpoints), +0.9 ps after the ECO's sizing at the routed estimate, before its new route | run 13 |
+| slice hold at SS and FF | 0 ps | +0.8 ps (run 11); -3.0 ps extracted after detailed route, 30 hold buffers in the ECO (run 13) | sign-off run 11, run 13 |
 | slice IR drop | 0.7% a rail | VDD 1.63%, VSS 1.29% at the old strap pitch | sign-off run 11 |
 | slice DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | sign-off run 11 |
 | hash to tag address slack (late change) | at least 80 ps | 460.5 ps | `make hash-slack`, run 11 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, frozen RTL |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, top 25 and 18 (listed miss) | function checks, frozen RTL |
-| top setup at SS | 0 ps | -18.1 ps placed, -86.7 ps after the clock tree, -70.0 ps after global route, TNS -6.78 ns | run 15 |
-| top hold at SS and FF | 0 ps | -10.3 ps after global route | run 15 |
-| top routing | no overflow, clean detailed route | 0 global-route overflow; two detailed routes reached 43 violations in eight passes and ran out of memory in the router's stubborn-tile passes, so the stage now stops after nine | run 15 |
+| top setup at SS | 0 ps | -9.15 ps placed, -1.25 ps after the clock tree, -33.5 ps after global route, TNS -0.53 ns | run 16 |
+| top hold at SS and FF | 0 ps | -13.0 ps after global route | run 16 |
+| top routing | no overflow, clean detailed route | 0 global-route overflow; 58 router violations after the route stage's nine passes, all on M3 against VDD or VSS beside the M2 to M7 via stacks at the SRAM columns' sides and the core's west edge | run 16 |
 | top IR drop | 2.3% a rail | not measured: needs the top's whole run | -- |
 | flat timing, both levels | 0 ps | not run: needs the top's final netlist and parasitics | -- |
 | cells, slice | about 26,000 | 41,204 placed (`COLUMNS` = 2) | run 12 |
-| cells, top's own logic | about 14,000 | 27,995 placed, 1,161 of them channel repeaters | run 15 |
+| cells, top's own logic | about 14,000 | 27,871 placed, 1,161 of them channel repeaters | run 16 |
 | slice outline | 1.3:1 at 54% | die 174.204 x 135.000 um, core 169.884 x 130.680 um, fixed at the freeze | run 12 |
-| top outline | L, notch 30% of the box, channels at most 12 um | 409.3 x 432.0 um, notch 30.1% (x >= 221.67, y >= 148.61 um), channels 11.84 to 11.99 um, on run 11's slice | run 15 |
-| SLVT share | at most 32% of cells | 13.9% (slice, placed), 9.4% (top, placed) | runs 12 and 15 |
+| top outline | L, notch 30% of the box, channels at most 12 um | 410.724 x 433.620 um, notch 30.1% (x >= 222.372, y >= 149.184 um), channels 11.88 to 11.99 um, on the frozen slice outline | run 16 |
+| SLVT share | at most 32% of cells | 13.9% (slice, placed, run 12), 9.4% (top, placed, run 15) | runs 12 and 15 |
 | slice power at TT | -- | 73.9 mW, 59.6 mW of it SRAM estimates | sign-off run 11 |
 
 ## Using the repository
@@ -79,15 +83,18 @@ something, and the layout pictures.
 
 ## Open items
 
-- Top: run 15 (on run 11's slice views) is routed globally with no overflow and -70.0 ps after repair. Its
-  detailed route, the ECO stage, GDS, the whole sign-off run and flat timing come next. Its worst
-  paths are the read master's address arithmetic (*Top: repeaters along the channels to slice 3*).
-- Slice on the frozen RTL (run 12): placed at -1.6 ps and routed globally at -84.2 ps and -33.5 ps hold, after the
-  stage's full reroute (the incremental route stopped on GRT-0228). Its detailed route was paused to give the top's
-  route the machine, so the ECO stage, its views and its whole sign-off run are still to come, and with them the IR
-  drop at the new strap pitch, the port buffers and the `scan_en` tree.
-- Until the frozen slice's views exist, the top is built on run 11's slice views, which have the earlier outline
-  (173.5 x 134.5 um). The top's floorplan follows the frozen outline once they are rebuilt.
+- Top (run 16): its detailed route left 58 violations, all on M3 against VDD or VSS beside the grid's M2 to M7 via
+  stacks, in the strips between the SRAM columns and the core's west edge and along the columns' east sides. The
+  grid or the placement there needs a change (fewer stacks in those strips, or no cells under them), then a new
+  route. The ECO stage ran without its repair (`ECO_REPAIR=0`) to reach a final database in this pass: its extracted
+  timing against the slice's placed views is no figure for the final slice, and hold after global route was
+  -13.0 ps. The ECO with repair, the top's whole sign-off run, flat timing, the top's IR and the flat IR sum follow.
+- Slice (run 13): routed with no violation; the ECO stage's sizing and 30 hold buffers took the extracted setup from
+  -74.5 ps to +0.9 ps at its own estimate, before its new route. Its views and whole sign-off run follow from that
+  route, and with them the IR drop at the new strap pitch, the port buffers and the `scan_en` tree.
+- The ECO stage's detailed route is a whole new route: the router assigns every net again and crashed on the kept
+  wires of the unchanged nets (run 13), so every signal wire is taken off first. It costs as much as the route stage.
+- The detailed router's stubborn-tile passes grow past 26 GB on the top, so both routing stages stop after pass 8.
 - Mutants: the top's draw catches 25 of 30 against 26 since the frozen slice RTL moved it; the survivors and their
   verdicts are in *Mutant survivors* and `signoff/pending`.
 - The per-slice port budgets are the constraints' 60% and 65%, not yet confirmed in flat timing.
