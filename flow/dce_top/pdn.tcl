@@ -21,7 +21,12 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitc
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
   -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+# Each rail joins a strap through a stack of two cut columns, not the strap's
+# full width: full-width stacks left 0.54 um M3 pads every 0.54 um under each
+# strap, and the router could not leave cells between a strap and the core's
+# edge or a memory's halo without touching them (58 M3 shorts and spacing
+# misses in run 16).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
