@@ -119,7 +119,10 @@ endef
 
 # The slice's hand-off views come from its final database. VIEW_STAGE=4_place
 # gives views with wire estimates, so that the top can be built before the
-# slice is routed (CI does this).
+# slice is routed (CI does this). The top's clock tree needs views from
+# 5_cts or later: on the placed slice the clock port carries the whole
+# unbuffered clock net (919 fF at SS in run 17), and the top's tree then
+# reached the slices' clock pins 650 to 805 ps late.
 VIEW_STAGE ?= 7_final
 
 # $(call level_rules,LEVEL,PREFIX)

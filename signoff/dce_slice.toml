@@ -1,5 +1,7 @@
 include = "signoff/dce_slice.limits.toml"
 design = "designs/dce_slice.json"
+# Every tool gets twice its default time-out.
+patience = 2
 
 [files]
 synth = "build/dce_slice/1_synth.v"

@@ -1,5 +1,7 @@
 include = ["signoff/dce_top.limits.toml", "flow/dce_top/power_sources.toml"]
 design = "designs/dce_top.json"
+# Large design: every tool gets three times its default time-out.
+patience = 3
 
 [files]
 synth = "build/dce_top/1_synth.v"
