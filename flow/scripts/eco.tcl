@@ -10,6 +10,49 @@ set stage_start [clock milliseconds]
 read_db $build/6_route.odb
 set block [ord::get_db_block]
 
+# BLOCK ABSTRACTS
+# A top routed on a block's earlier views keeps that abstract in its
+# database. Each hardened block's abstract is read again here, and where its
+# obstructions differ the block's instances take the new master, and the
+# global route below starts afresh, so that no wire stays where the block now
+# has metal. The routed slice of run 17 obstructs M1 to M6 from y = 0.067 to
+# 134.825 um, its placed abstract from 2.137 to 132.863 um only.
+proc obstruction_list {master} {
+  lsort [lmap box [$master getObstructions] {
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+}
+set abstract_changed 0
+foreach master_name $macro_masters {
+  set lef $build/../$master_name/$master_name.lef
+  if {[file exists $platform/lef/$master_name.lef] || ![file exists $lef]} {
+    continue
+  }
+  set old [[ord::get_db] findMaster $master_name]
+  if {$old eq "NULL"} {
+    continue
+  }
+  # read_lef names the library after the file, so the copy gets its own name.
+  set copy $build/${master_name}_abstract.lef
+  file copy -force $lef $copy
+  read_lef $copy
+  set new [[[ord::get_db] findLib [file rootname [file tail $copy]]] findMaster $master_name]
+  file delete $copy
+  if {[obstruction_list $old] eq [obstruction_list $new]} {
+    puts "eco: abstract of $master_name unchanged"
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $old} {
+      if {![$inst swapMaster $new]} {
+        error "eco: [$inst getName] does not take the new abstract of $master_name"
+      }
+      incr abstract_changed
+    }
+  }
+  puts "eco: $abstract_changed instances of $master_name take its new abstract"
+}
+
 set ::clock_tree_built 1
 source $scripts/constraints.tcl
 set_dont_use $dont_use
@@ -47,7 +90,7 @@ set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {!$eco_repair} {
   puts "eco: repair left out (ECO_REPAIR=0)"
 }
-if {$eco_repair && ($setup_before < 0 || $hold_before < 0)} {
+if {($eco_repair && ($setup_before < 0 || $hold_before < 0)) || $abstract_changed} {
   remove_fillers
   # The routed database keeps its global routes, so the global router starts
   # from them, and at the end routes only the nets that the ECO changed. A
@@ -60,7 +103,9 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0)} {
   if {[file exists $level_dir/grt.tcl]} {
     source $level_dir/grt.tcl
   }
-  global_route -start_incremental
+  if {!$abstract_changed} {
+    global_route -start_incremental
+  }
   set masters {}
   set locations {}
   foreach inst [$block getInsts] {
@@ -68,13 +113,15 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0)} {
     dict set locations [$inst getName] [$inst getLocation]
   }
 
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  # Setup is mended by sizing and Vt alone: rebuffering builds its trees from
-  # global routes, which a routed database read afresh does not have (RSZ-0074).
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
+  if {$eco_repair} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    # Setup is mended by sizing and Vt alone: rebuffering builds its trees from
+    # global routes, which a routed database read afresh does not have (RSZ-0074).
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal
+  }
 
   set changed {}
   set locked {}
@@ -108,7 +155,12 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0)} {
     }
   }
   puts "eco: [llength $changed] cells added, resized or moved, [dict size $nets] nets with new guides"
-  global_route -end_incremental {*}$congestion_args
+  if {$abstract_changed} {
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_eco.rpt \
+      -verbose {*}$congestion_args
+  } else {
+    global_route -end_incremental {*}$congestion_args
+  }
 
   # The detailed router is then run on every signal net again, in the kept
   # guides. Given the routed wires of the unchanged nets, it assigned tracks
