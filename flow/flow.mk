@@ -99,7 +99,10 @@ $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
 
 # The layer table's LEF paths count from the DEF's folder, or the GDS loses its
 # vias. The tag macros have no layout in the kit, so their cells stay empty.
-$(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)
+# KLayout joins a wire's points into one path, so gds_wire_ends.py gives back
+# the wire ends that the database has beyond a short end segment.
+$(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $(FLOW_SCRIPTS)/gds_wire_ends.py \
+		$$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
 		--lef-files $(KLAYOUT_LEFS) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/$$(block).lef) \
@@ -108,6 +111,8 @@ $(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $$(foreach block,$$(BLOCKS_
 		-rd in_files="$(GDS_FILES) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)" \
 		-rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/7_gds.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/7_gds.log; exit 1)
+	klayout -zz -r $(FLOW_SCRIPTS)/gds_wire_ends.py -rd gds=$$@ >> $(BUILD)/$(1)/7_gds.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/$(1)/7_gds.log; exit 1)
 
 $(2)-cts: $(BUILD)/$(1)/5_cts.odb
 $(2)-grt: $(BUILD)/$(1)/6_grt.odb

@@ -78,6 +78,7 @@ proc worst {kind} {
 }
 set setup_before [worst max]
 set hold_before [worst min]
+set slew_before [sta::max_slew_violation_count]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # TIMING ECO
@@ -90,7 +91,8 @@ set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {!$eco_repair} {
   puts "eco: repair left out (ECO_REPAIR=0)"
 }
-if {($eco_repair && ($setup_before < 0 || $hold_before < 0)) || $abstract_changed} {
+set written 0
+if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0)) || $abstract_changed} {
   remove_fillers
   # The routed database keeps its global routes, so the global router starts
   # from them, and at the end routes only the nets that the ECO changed. A
@@ -114,6 +116,15 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0)) || $abstract_change
   }
 
   if {$eco_repair} {
+    # Synthesis leaves one tie cell for each constant, whose net then spans
+    # the block (2.85 ns of slew at two register inputs of the slice of run
+    # 17): each load gets its own tie cell beside it. Slew and load limits are
+    # then repaired on the extracted wires (425 pins over 320 ps at SS on the
+    # same slice).
+    foreach tie [list TIELOx1_ASAP7_75t_$primary/L TIEHIx1_ASAP7_75t_$primary/H] {
+      repair_tie_fanout -separation 0.5 $tie
+    }
+    repair_design
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
@@ -188,6 +199,11 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0)) || $abstract_change
   check_placement -verbose
   global_connect
 
+  # The database is written before the extraction, which takes the router's
+  # patches off the wires (14,731 M2 minimum-area misses at sign-off on the
+  # slice of run 17, written after it).
+  write_db $build/6_eco.odb
+  set written 1
   extracted $build/6_eco.spef
   puts [format "after the eco: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
     [worst max] $setup_before [worst min] $hold_before]
@@ -203,4 +219,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
 report_design_area
 
-write_db $build/6_eco.odb
+# Left as routed, the database is the route stage's file: the one read here
+# has lost its patches in the extraction.
+if {!$written} {
+  file copy -force $build/6_route.odb $build/6_eco.odb
+}
