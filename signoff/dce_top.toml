@@ -61,6 +61,13 @@ lef = "build/dce_slice/dce_slice.lef"
 gds = "build/dce_slice/7_final.gds"
 lib = { slow = "build/dce_slice/dce_slice_SS.lib", typical = "build/dce_slice/dce_slice_TT.lib", fast = "build/dce_slice/dce_slice_FF.lib" }
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chain stitching and the clock gates' test enables are added after synthesis"
+
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 # Each follows from the interface: every read is one aligned 16-byte beat,
 # the columns at or above COLUMNS (2 here) read zero, and the chain ports
@@ -102,12 +109,12 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives both
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.start_req", "u_ring.status_ack", "u_control.status_req"]
-reason = "request and acknowledge toggles between ring_clk and clk"
+from = ["start_req_reg", "status_ack_reg", "status_req_reg"]
+reason = "request and acknowledge toggles between ring_clk and clk (the ring's start request and status acknowledge and the core control's status request, named as synthesis leaves them)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.start_config", "u_control.status_data"]
+from = ["start_config[*]_reg", "status_data[*]_reg"]
 reason = "held from before the request toggles until the acknowledge returns"
 
 # POWER
