@@ -72,9 +72,18 @@ proc extracted {spef} {
 extracted $build/6_eco.spef
 log_step extraction
 
+# The worst slack over every path group: find_timing_paths gives one path a
+# group, and the first of them is not the worst (run 17's top printed the
+# reset paths' +155.7 ps while its clock group read -49.7 ps).
 proc worst {kind} {
-  set paths [find_timing_paths -path_delay $kind -group_path_count 1]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]
+  set slack ""
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1] {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return [expr {$slack eq "" ? 0 : $slack}]
 }
 set setup_before [worst max]
 set hold_before [worst min]
