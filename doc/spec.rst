@@ -396,7 +396,7 @@ Slice port budgets
 
 The per-slice port budgets are a deliverable, derived from the top floorplan. One netlist serves all four slices, so
 each port's budget is set by the worst of the four instances, which is slice 3 for every bus that reaches it through
-the channels. We derive them at the first top placement:
+the channels. The derivation:
 
 - Place the top with the slices as abstracts and route it globally.
 - For each slice input, take the top's share at SS with the derates, from the launching register (or, for
@@ -407,8 +407,8 @@ the channels. We derive them at the first top placement:
   slice is closed to them.
 - Check them with flat timing across both levels after routing.
 
-The numbers are derived at the first top placement. ``wgt_data`` carries the weight copy's access time (218 ps, 240 ps
-with the derate, an estimate) and the route to slice 3, so it is expected to bind.
+``wgt_data`` carries the weight copy's access time (218 ps, 240 ps with the derate, an estimate) and the route to
+slice 3, so it is expected to bind.
 
 ==========================  ============================  ================================================
 Slice ports                 Slice's share of the cycle    Top's share, from the launching or capturing end
@@ -417,8 +417,28 @@ Slice ports                 Slice's share of the cycle    Top's share, from the 
 every other port            40% (375 ps)                  60% (562 ps)
 ==========================  ============================  ================================================
 
-These are the budgets that the slice is closed to. They are not yet confirmed: flat timing on extracted parasitics
-(``make flat-timing``, which reports the share used at every slice port group) waits for the top's first whole run.
+These are the budgets that the slice is closed to. Flat timing of run 17 (``make flat-timing`` on both levels' sign-off
+netlists and parasitics, at SS in the func mode) gives the top's share used at each slice's input port groups, in ps
+after the mean clock arrival at the slice's registers; the figures rest on the SRAMs' typical-only views and are
+estimates:
+
+==============  ========  ========  ========  ========  ========  ========
+Slice inputs    req       wgt       miss      fill      psum      ctl
+==============  ========  ========  ========  ========  ========  ========
+budget          562       609       562       609       562       562
+slice 0         358       476       289       448       237       470
+slice 1         415       351       283       380       278       393
+slice 2         477       402       249       506       435       298
+slice 3         717       660       603       750       602       677
+==============  ========  ========  ========  ========  ========  ========
+
+Slices 0 to 2 keep every input and output budget. Slice 3 does not: its inputs use 40 to 155 ps more than the top's
+share, and its worst output (``fill_*``) keeps 24 ps. Two causes add up. The slices' registers are clocked about 60 ps
+before the top's, because the top's tree was balanced to a slice insertion delay of 312 ps where the routed slice
+reads 287.4 ps; and the buses to slice 3 cross the channel between slices 1 and 2 with three repeaters and no
+register. The budgets are therefore not yet met at slice 3: the tree's insertion delay is to follow the routed
+slice, and if that leaves slice 3 over its share, a register stage at the channel's mouth is the change that the
+budget calls for.
 
 Sizing by COLUMNS
 ~~~~~~~~~~~~~~~~~

@@ -44,6 +44,18 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 16     dce_top     global rte   -33.5       -0.53      -13.0      0         not run   --       --      `clock_gates.rst`
 13     dce_slice   detail rte   -74.5       -0.81      -3.0       0         0         --       --      `clock_gates.rst`
 16     dce_top     detail rte   --          --         --         0         58 (b)    --       --      `clock_gates.rst`
+17     dce_slice   placement    -1.55       -0.002     not run    not run   not run   41,204   --      `run17.rst`
+17     dce_slice   clock tree   -0.31       -0.0004    -3.8       not run   not run   --       --      `run17.rst`
+17     dce_slice   global rte   -49.2       -0.41      +0.2       0         not run   --       --      `run17.rst`
+17     dce_slice   detail rte   -88.9       --         -5.1       0         0 (c)     --       --      `run17.rst`
+17     dce_slice   sign-off     -9.7        -0.041     +8.7       0         24,506    45,661   6,051   `run17.rst` (d)
+17     dce_slice   sign-off     -9.5        -0.032     +8.6       0         0         45,797   6,060   `run17.rst`
+17     dce_top     placement    -9.15       -0.086     not run    not run   not run   27,871   --      `run17.rst`
+17     dce_top     clock tree   -194.0      -6.29      not kept   not run   not run   --       --      `run17.rst` (e)
+17     dce_top     clock tree   -1.25       -0.007     -3.0       not run   not run   --       --      `run17.rst`
+17     dce_top     global rte   -21.7       -0.12      -24.3      0         not run   --       --      `run17.rst`
+17     dce_top     detail rte   --          --         --         0         0 (c)     --       --      `run17.rst`
+17     dce_top     sign-off     -72.5       -4.03      -3.9       0         46        32,011   4,918   `run17.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -51,10 +63,17 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 (b) the router's count after pass 8, all on M3 against VDD or VSS; its timing was read against the slice's placed
 views only, so no timing figure stands for it.
 
+(c) the route stage's own count; the ECO stage's new route then left 0 on the slice and 46 on the top.
+
+(d) the first ECO, whose database lost the router's patches in the extraction: its sign-off run failed routing (the
+count shown), DRC (14,139 markers) and LVS; the second row is the ECO with the database written first.
+
+(e) on the slice's placed views, whose clock port carried the whole unbuffered clock net (919 fF); not kept.
+
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own
 abstract from runs 3 and 6. Runs 6 and 7 are the first with the fan-out bound of 32 and repeaters every 150 um.
 
-The pictures are runs 12 (whose placement run 13 continues) and 16. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
+The pictures are runs 12 and 16; the placements of runs 13 and 17 give the same cell counts (41,204 and 27,871) and the same pictures. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
 above the channel mouths, standard-cell density in grey. ``dce_top_place.png``: the spine with its eight SRAMs on the
 west, the four slices, the notch in orange, and the channel repeaters to slice 3 in three clusters.

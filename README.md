@@ -12,19 +12,18 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top after placement](runs/dce_top_place.png)
 
-*`dce_top` after placement (run 16 in the table of runs), 410.724 x 433.620 um: the spine with the eight top SRAMs on the
+*`dce_top` after placement (run 16 in the table of runs, which run 17 repeats), 410.724 x 433.620 um: the spine with the eight top SRAMs on the
 west, the four slices, the notch for the NPU's DMA block in orange, and the repeaters to slice 3 at the mouth, middle
-and corner of the channel between slices 1 and 2. `runs/dce_slice_place.png` shows the frozen slice (run 12's placement, which run 13 continues).*
+and corner of the channel between slices 1 and 2. `runs/dce_slice_place.png` shows the frozen slice (run 12's placement, which runs 13 and 17 repeat).*
 
-**The design is not signed off.** The RTL is frozen (see *Specification of guangxi-dce*, section RTL freeze). The
-slice has been routed to GDS and through a whole `signoff run` on the RTL before the freeze (run 11), which passes 22
-checks, DRC and LVS among them, and fails IR drop, setup slack, one port register's skew and the slew of the then
-unbuffered `scan_en`. On the frozen RTL both levels now have clock trees that balance the clock gates' branches and
-the SRAMs' feeds (run record *Clock gates and macro feeds in both trees*): the slice (run 13) is routed with no router
-violation and taken through the timing ECO stage to its final database, and the top (run 16, on the frozen slice
-outline) is routed with 58 router violations left on M3 beside the supply via stacks, and written to its final
-database without the ECO's repair. The whole sign-off runs of this pass are recorded below where they finished.
-Every miss stands in `signoff/pending`.
+**The design is not signed off.** The RTL is frozen (see *Specification of guangxi-dce*, section RTL freeze). Run 17
+built both levels from the committed files into an empty build folder and took each through its final database, GDS
+and a whole `signoff run` (record `runs/run17.rst`). The slice passes 29 of its checks, DRC, LVS and routing among
+them, and misses setup by 9.5 ps on 10 endpoints and the slew limit on 66 scan-enable pins. The top is routed with 46
+router violations left against the slices' edges; its whole run fails setup into slice 3 (-72.5 ps), hold by up to
+3.9 ps, IR drop (VDD 3.07% and VSS 3.50% against 2.3%), clock port skew and slew, the test enable's slew and the RTL comparison
+(the four slice-start registers are merged by synthesis); its DRC passes, and its LVS fails only the wells check. Flat timing across both levels was run on the
+sign-off netlists and parasitics. Every miss stands in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -32,27 +31,30 @@ Slacks and IR drop rest on the SRAMs' typical-only views and power estimates, so
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, frozen RTL |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, frozen RTL |
-| slice setup at SS, extracted | 0 ps | -45.7 ps, 130 endpoints, TNS -1.48 ns (before the freeze) | sign-off run 11, 8c57074 |
-| slice setup at SS, frozen RTL | 0 ps | -0.31 ps after the clock tree, -12.5 ps after global route, -74.5 ps extracted after detailed route (49 endpoints), +0.9 ps after the ECO's sizing at the routed estimate, before its new route | run 13 |
-| slice hold at SS and FF | 0 ps | +0.8 ps (run 11); -3.0 ps extracted after detailed route, 30 hold buffers in the ECO (run 13) | sign-off run 11, run 13 |
-| slice IR drop | 0.7% a rail | VDD 1.63%, VSS 1.29% at the old strap pitch | sign-off run 11 |
-| slice DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | sign-off run 11 |
-| hash to tag address slack (late change) | at least 80 ps | 460.5 ps | `make hash-slack`, run 11 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | function checks, frozen RTL |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, top 25 and 18 (listed miss) | function checks, frozen RTL |
-| top setup at SS | 0 ps | -9.15 ps placed, -1.25 ps after the clock tree, -33.5 ps after global route, TNS -0.53 ns | run 16 |
-| top hold at SS and FF | 0 ps | -13.0 ps after global route | run 16 |
-| top routing | no overflow, clean detailed route | 0 global-route overflow; 58 router violations after the route stage's nine passes, all on M3 against VDD or VSS beside the M2 to M7 via stacks at the SRAM columns' sides and the core's west edge | run 16 |
-| top IR drop | 2.3% a rail | not measured: needs the top's whole run | -- |
-| flat timing, both levels | 0 ps | not run: needs the top's final netlist and parasitics | -- |
-| cells, slice | about 26,000 | 41,204 placed (`COLUMNS` = 2) | run 12 |
-| cells, top's own logic | about 14,000 | 27,871 placed, 1,161 of them channel repeaters | run 16 |
-| slice outline | 1.3:1 at 54% | die 174.204 x 135.000 um, core 169.884 x 130.680 um, fixed at the freeze | run 12 |
-| top outline | L, notch 30% of the box, channels at most 12 um | 410.724 x 433.620 um, notch 30.1% (x >= 222.372, y >= 149.184 um), channels 11.88 to 11.99 um, on the frozen slice outline | run 16 |
-| SLVT share | at most 32% of cells | 13.9% (slice, placed, run 12), 9.4% (top, placed, run 15) | runs 12 and 15 |
-| slice power at TT | -- | 73.9 mW, 59.6 mW of it SRAM estimates | sign-off run 11 |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 17 |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 17 |
+| slice setup at SS, extracted | 0 ps | -9.5 ps, 10 of 11,068 endpoints, TNS -0.032 ns | sign-off run 17 |
+| slice setup by stage | -- | -1.55 ps placed, -0.31 ps after the tree, -49.2 ps after global route, -88.9 ps extracted after detailed route, -9.5 ps after the ECO | run 17 |
+| slice hold at SS and FF | 0 ps | +8.6 ps at FF, +21.2 ps at SS | sign-off run 17 |
+| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% (3.94 mV), at the new strap pitch | sign-off run 17 |
+| slice DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router violations | sign-off run 17 |
+| hash to tag address slack (late change) | at least 80 ps | 297.5 ps | `make hash-slack`, run 17 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 17 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, top 25 and 18 (listed miss) | sign-off run 17 |
+| top setup at SS | 0 ps | -72.5 ps, 275 of 12,494 endpoints, TNS -4.03 ns, into slice 3's inputs | sign-off run 17 |
+| top setup by stage | -- | -9.15 ps placed, -1.25 ps after the tree, -21.7 ps after global route, -49.7 ps after the ECO (its own extraction) | run 17 |
+| top hold at SS and FF | 0 ps | -0.7 ps at FF (2 endpoints); -3.9 ps in the shift mode at the reset synchronizers | sign-off run 17 |
+| top routing | no overflow, clean detailed route | 0 global-route overflow; 0 router violations after the route stage, 46 after the ECO's new route on the routed slice's abstract | run 17 |
+| top DRC and LVS | clean | DRC passes (the deck on 370 of the 1,848 windows); LVS passes but for its wells check, which reports 2,928 n-wells without a tap inside the slices | sign-off run 17 |
+| top IR drop | 2.3% a rail | VDD 3.07%, VSS 3.50% (24.5 mV), worst inside slices 2 and 3, with each slice drawing its own run's 74.3 mW; 3.03% on VSS at the core's west edge with the slices at their Liberty power | sign-off run 17, both whole runs |
+| flat timing, both levels | 0 ps | setup -139.0 ps at SS (410 endpoints, into slice 3), hold -0.7 ps at FF and -3.9 ps in the shift mode | `make flat-timing`, run 17 |
+| slice port budgets | met in flat timing | slices 0 to 2 within every budget; slice 3's inputs 40 to 155 ps over | `make flat-timing`, run 17 |
+| cells, slice | about 26,000 | 41,204 placed, 45,661 at sign-off (`COLUMNS` = 2) | run 17 |
+| cells, top's own logic | about 14,000 | 27,871 placed, 1,161 of them channel repeaters | run 17 |
+| slice outline | 1.3:1 at 54% | die 174.204 x 135.000 um, core 169.884 x 130.680 um, fixed at the freeze | run 17 |
+| top outline | L, notch 30% of the box, channels at most 12 um | 410.724 x 433.620 um, notch 30.1% (x >= 222.372, y >= 149.184 um), channels 11.88 to 11.99 um | run 17 |
+| SLVT share | at most 32% of cells | 14.0% (slice), 10.6% (top), 13.5% over the engine | `make targets`, run 17 |
+| slice power at TT | -- | 74.3 mW, 59.6 mW of it SRAM estimates | sign-off run 17 |
 
 ## Using the repository
 
@@ -83,23 +85,36 @@ something, and the layout pictures.
 
 ## Open items
 
-- Top (run 16): its detailed route left 58 violations, all on M3 against VDD or VSS beside the grid's M2 to M7 via
-  stacks, in the strips between the SRAM columns and the core's west edge and along the columns' east sides. The
-  grid or the placement there needs a change (fewer stacks in those strips, or no cells under them), then a new
-  route. The ECO stage ran without its repair (`ECO_REPAIR=0`) to reach a final database in this pass: its extracted
-  timing against the slice's placed views is no figure for the final slice, and hold after global route was
-  -13.0 ps. The ECO with repair, the top's whole sign-off run, flat timing, the top's IR and the flat IR sum follow.
-- Slice (run 13): routed with no violation; the ECO stage's sizing and 30 hold buffers took the extracted setup from
-  -74.5 ps to +0.9 ps at its own estimate, before its new route. Its views and whole sign-off run follow from that
-  route, and with them the IR drop at the new strap pitch, the port buffers and the `scan_en` tree.
-- The ECO stage's detailed route is a whole new route: the router assigns every net again and crashed on the kept
-  wires of the unchanged nets (run 13), so every signal wire is taken off first. It costs as much as the route stage.
-- The detailed router's stubborn-tile passes grow past 26 GB on the top, so both routing stages stop after pass 8.
-- Mutants: the top's draw catches 25 of 30 against 26 since the frozen slice RTL moved it; the survivors and their
-  verdicts are in *Mutant survivors* and `signoff/pending`.
-- The per-slice port budgets are the constraints' 60% and 65%, not yet confirmed in flat timing.
+Each is a row of `signoff/pending` with its figure; run 17 is recorded in `runs/run17.rst`.
+
+- Top timing: setup into slice 3 (-72.5 ps at the top, -139.0 ps flat). The top's tree balances the slices to a
+  312 ps insertion delay where the routed slice reads 287.4 ps, so the slices' registers run about 60 ps early, and
+  the buses to slice 3 cross the channel with three repeaters and no register. The tree's insertion delay is to
+  follow the routed slice, and a register stage at the channel's mouth is the change if slice 3 stays over its share.
+- Top hold: -0.7 ps at FF and up to -3.9 ps in the shift mode (the reset synchronizers' first stages).
+- Top routing: 46 router violations after the ECO's new route, against the slices' edges. The top was placed and
+  routed on the placed slice's abstract, which leaves two 2 um bands at each slice's edges free that the routed
+  slice fills; the ECO stage moves the slices onto the routed abstract and routes again. The slice's abstract
+  follows its own routes (its obstruction edge moved by 14 nm between two routes), so it needs a fixed keep-out band.
+- Top IR drop: VDD 3.07% and VSS 3.50% against 2.3%, worst inside slices 2 and 3, once each slice draws its own
+  run's 74.3 mW; with the slices at their Liberty power the worst was VSS 3.03% at the core's west edge. The rails
+  join the M7 straps through two cut columns a stack (which cleared run 16's M3 router violations). A denser top grid
+  over the slices, and more cut columns where the router has room, follow.
+- Top LVS: 2,928 n-wells reported without a tap, the first at (135.27, 237.474 um), which lies inside slice 1, whose
+  own run passes the same check on the same GDS. Not yet diagnosed.
+- Top clocks and electrical: port skew 61.2 ps against 46.9 ps at the AXI master's beat registers; clock slew 143 ps
+  at TT on 25 pins; the clock gates' test-enable pins at up to 861 ps of slew, and the test enable on the slice at up
+  to 339 ps: every repair runs with `scan_en` held by case analysis; 8 clock leaf buffers with 33 to 35 loads.
+- Top RTL comparison: synthesis merges the four slice-start registers into one, so the comparison with the RTL
+  finds no partner for three of them.
+- Slice timing: setup -9.5 ps on 10 endpoints after the ECO; a second ECO round or an RTL change in the look-up's
+  third stage follows.
+- The top's whole run of run 17 was made before its configuration listed the constant outputs, the scan and the
+  ring crossings' synthesized names; with them, `--only structure,crossings,equiv` passes on run 17's top.
+- Mutants: the top's draw catches 25 of 30 against 26; the survivors and their verdicts are in *Mutant survivors*.
 - Cell counts are 1.6 to 1.9 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- The project's own checks: the scan shift passes on the slice's final netlist (run 11) and on the top's placed one,
-  the four-state reset run passes on both synthesized netlists, `make hash-slack` passes, and `make targets` passes the
-  SLVT share and the floorplan targets and fails the slice's IR share (run 11).
+- The project's own checks in run 17: the scan shift passes on both final netlists (2 chains of 2,498 and 2,497 flops
+  in the slice, 11 chains at the top), the four-state reset run passes on both synthesized netlists, `make
+  hash-slack` passes, flat timing fails as above (and `make flat-timing-fault` shows it failing on truncated and
+  missing parasitics), and `make targets` passes the SLVT shares, the slice's IR share and the floorplan targets at both levels, and fails the top's VSS share (3.03%) and the flat VSS sum (3.60% against 3.0%).
