@@ -7,6 +7,26 @@ repeats run 13 (slice) and run 16 (top) with two changes that this record gives 
 its rails to the M7 straps through narrower via stacks, and the top's clock tree reads slice views written from the
 slice's clock-tree database.
 
+How it was run
+--------------
+
+The flow stages at commit 90fc691 (the ECO stage as it now stands, but for the printout fixed in 52b876f), each a
+make target with the checkpoints before it held (``make -o``), since a later commit's script changes a stage's
+stamp:
+
+- ``make slice-place``, then ``make VIEW_STAGE=4_place slice-views`` (views for the top's synthesis and placement),
+  then ``make slice-route``.
+- ``make VIEW_STAGE=4_place top-place``; ``make VIEW_STAGE=5_cts slice-views`` and ``make top-grt`` and
+  ``make top-route`` on those views.
+- The slice's ECO, final database, GDS and final views (``make slice-final slice-views``), then ``make top-eco
+  top-final`` on the final views.
+- ``signoff run signoff/dce_slice.toml -j 5 --record`` and ``signoff run signoff/dce_top.toml -j 8 --record``, then
+  ``make flat-timing``, ``make SCAN_NETLIST=7_final.v scan-shift``, ``make reset-x``, ``make hash-slack`` and
+  ``make targets``.
+
+A clean ``make signoff`` builds the top on the slice's final views from the start, so its ECO stage finds the
+abstract unchanged and keeps its incremental global route; its figures are not run 17's.
+
 Slice
 -----
 
@@ -132,7 +152,19 @@ partial-sum bits of columns 2 and 3) and the unread ``m_axi_rlast``, the ring cr
 and no [[inserted]] entry for the scan. With those entries the second whole run passes all three. Its levels check
 failed only because the slice's run had not yet finished.
 
-Top, second whole run: TOP_SECOND
+Top, second whole run: with the new entries, structure, crossings and equiv pass; it failed
+them only on the pending rows written for the first run, which had nothing left under them and are removed. It also
+failed ir (VDD, which the first run had passed, now over with the slices' own power), lvs (the wells report, since
+listed) and levels (the slice's report then read FAIL, on its own stale rows). DRC passes again on 370 windows. 
+
+Third pair of whole runs, on the cleaned list: the slice ends ``SIGNOFF OPEN dce_slice (not signed off): 26 passed;
+open: slack, electrical``. The top ends ``SIGNOFF FAIL dce_top (not signed off): 19 passed; failed: levels;
+open: mutants, rtl, macros, routing, ir, lvs, slack, clocks, electrical``: every miss is on a pending row but the
+levels check, which reads the slice's report when the top's run starts, and the slice's run was then still going
+(``no run of its own has judged this GDS``). Run on its own afterwards (``--only levels``) it reads ``report.json
+says OPEN [open: listed at the block's level]``. With no slice report at its start, this run also took the slices at
+their Liberty power, so its IR drop is the first run's (VSS 3.03%); the second run's, with the slices' own power, is
+the figure that stands. Its DRC passes again on 370 windows.
 
 Misses of the top, each in ``signoff/pending``:
 
@@ -182,8 +214,11 @@ Own checks
   chains).
 - ``make reset-x``: PASS at both levels on the synthesized netlists.
 - ``make hash-slack``: PASS, 297.5 ps over 192 paths (80 ps needed).
-- ``make targets``: SLVT 14.0% (slice), 10.6% (top); slice IR share passes; top VSS share 3.03% and the flat VSS sum
-  3.60% fail; the floorplan checks pass at both levels.
+- ``make targets`` on the slice's and the top's second whole runs: SLVT 14.0% (slice), 10.6% (top), 13.5% over the
+  engine; the slice's IR share passes (VDD 0.589%, VSS 0.563%); the top's shares (VDD 3.07%, VSS 3.50%) and the flat
+  sums (VDD 25.6 mV, 3.66%; VSS 28.4 mV, 4.06%, against 21.0 mV) fail; the floorplan checks pass at both levels. On
+  the top's first whole run, with the slices at their Liberty power, the flat VSS sum read 25.1 mV (3.60%) and VDD
+  passed (1.76%).
 
 Next pass
 ---------

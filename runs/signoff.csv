@@ -3,15 +3,32 @@ dce_slice,bench_fills_per_sample,0.571
 dce_slice,bench_pixel_cycles,9
 dce_slice,bench_sample_cycles,4
 dce_slice,bench_wide_map_pixel_cycles,10.558
-dce_slice,cell_area_um2,5873.87
-dce_slice,core_area_um2,22017.3
-dce_slice,die_area_um2,23329.1
+dce_slice,cell_area_um2,6059.99
+dce_slice,core_area_um2,22200.4
+dce_slice,die_area_um2,23517.5
 dce_slice,excepted_endpoints,0
 dce_slice,exceptions,2
-dce_slice,hold_slack_ns,0.000838
+dce_slice,hold_slack_ns,0.008645
 dce_slice,period_ns,0.937
-dce_slice,power_mw,73.8786
-dce_slice,setup_slack_ns,-0.04566
-dce_slice,synth_cells,39292
-dce_slice,timed_endpoints,21760
-dce_slice,wire_length_um,363670
+dce_slice,power_mw,74.257
+dce_slice,setup_slack_ns,-0.009486
+dce_slice,synth_cells,39794
+dce_slice,timed_endpoints,22290
+dce_slice,wire_length_um,396403
+dce_top,bench_fills_per_sample,0.571
+dce_top,bench_pixel_cycles,9
+dce_top,bench_sample_cycles,4
+dce_top,bench_wide_map_pixel_cycles,10.558
+dce_top,cell_area_um2,4918.11
+dce_top,core_area_um2,174469
+dce_top,die_area_um2,178098
+dce_top,excepted_endpoints,844
+dce_top,exceptions,10
+dce_top,hold_slack_ns,-0.00387
+dce_top,max_delays_ns,0.937
+dce_top,period_ns,0.937
+dce_top,power_mw,61.5674
+dce_top,setup_slack_ns,-0.072513
+dce_top,synth_cells,23935
+dce_top,timed_endpoints,25234
+dce_top,wire_length_um,575429

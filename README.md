@@ -18,12 +18,14 @@ and corner of the channel between slices 1 and 2. `runs/dce_slice_place.png` sho
 
 **The design is not signed off.** The RTL is frozen (see *Specification of guangxi-dce*, section RTL freeze). Run 17
 built both levels from the committed files into an empty build folder and took each through its final database, GDS
-and a whole `signoff run` (record `runs/run17.rst`). The slice passes 29 of its checks, DRC, LVS and routing among
-them, and misses setup by 9.5 ps on 10 endpoints and the slew limit on 66 scan-enable pins. The top is routed with 46
-router violations left against the slices' edges; its whole run fails setup into slice 3 (-72.5 ps), hold by up to
-3.9 ps, IR drop (VDD 3.07% and VSS 3.50% against 2.3%), clock port skew and slew, the test enable's slew and the RTL comparison
-(the four slice-start registers are merged by synthesis); its DRC passes, and its LVS fails only the wells check. Flat timing across both levels was run on the
-sign-off netlists and parasitics. Every miss stands in `signoff/pending`.
+and a whole `signoff run` (record `runs/run17.rst`). The slice's last whole run ends `SIGNOFF OPEN`: 26 checks pass,
+DRC, LVS, routing and IR drop among them, and the two open ones are setup (-9.5 ps on 10 endpoints) and the slew limit
+on 66 scan-enable pins. The top is routed with 46 router violations left against the slices' edges; its last whole run
+has every miss on a pending row but the levels check, which ran before the slice's run had finished (on its own it
+reads OPEN). The top misses setup into slice 3 (-72.5 ps), hold by up to 3.9 ps, IR drop (VDD 3.07% and VSS 3.50%
+against 2.3%), clock port skew and slew, the test enable's slew and the RTL comparison (the four slice-start registers
+are merged by synthesis); its DRC passes, and its LVS fails only the wells check. Flat timing across both levels was
+run on the sign-off netlists and parasitics. Every miss stands in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -49,8 +51,8 @@ Slacks and IR drop rest on the SRAMs' typical-only views and power estimates, so
 | top IR drop | 2.3% a rail | VDD 3.07%, VSS 3.50% (24.5 mV), worst inside slices 2 and 3, with each slice drawing its own run's 74.3 mW; 3.03% on VSS at the core's west edge with the slices at their Liberty power | sign-off run 17, both whole runs |
 | flat timing, both levels | 0 ps | setup -139.0 ps at SS (410 endpoints, into slice 3), hold -0.7 ps at FF and -3.9 ps in the shift mode | `make flat-timing`, run 17 |
 | slice port budgets | met in flat timing | slices 0 to 2 within every budget; slice 3's inputs 40 to 155 ps over | `make flat-timing`, run 17 |
-| cells, slice | about 26,000 | 41,204 placed, 45,661 at sign-off (`COLUMNS` = 2) | run 17 |
-| cells, top's own logic | about 14,000 | 27,871 placed, 1,161 of them channel repeaters | run 17 |
+| cells, slice | about 26,000 | 41,204 placed, 45,797 at sign-off (`COLUMNS` = 2) | run 17 |
+| cells, top's own logic | about 14,000 | 27,871 placed (1,161 of them channel repeaters), 32,011 at sign-off | run 17 |
 | slice outline | 1.3:1 at 54% | die 174.204 x 135.000 um, core 169.884 x 130.680 um, fixed at the freeze | run 17 |
 | top outline | L, notch 30% of the box, channels at most 12 um | 410.724 x 433.620 um, notch 30.1% (x >= 222.372, y >= 149.184 um), channels 11.88 to 11.99 um | run 17 |
 | SLVT share | at most 32% of cells | 14.0% (slice), 10.6% (top), 13.5% over the engine | `make targets`, run 17 |
@@ -109,12 +111,12 @@ Each is a row of `signoff/pending` with its figure; run 17 is recorded in `runs/
   finds no partner for three of them.
 - Slice timing: setup -9.5 ps on 10 endpoints after the ECO; a second ECO round or an RTL change in the look-up's
   third stage follows.
-- The top's whole run of run 17 was made before its configuration listed the constant outputs, the scan and the
-  ring crossings' synthesized names; with them, `--only structure,crossings,equiv` passes on run 17's top.
+- The top's first whole run of run 17 was made before its configuration listed the constant outputs, the scan and
+  the ring crossings' synthesized names; the later whole runs pass structure, crossings and equiv.
 - Mutants: the top's draw catches 25 of 30 against 26; the survivors and their verdicts are in *Mutant survivors*.
 - Cell counts are 1.6 to 1.9 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
 - The project's own checks in run 17: the scan shift passes on both final netlists (2 chains of 2,498 and 2,497 flops
   in the slice, 11 chains at the top), the four-state reset run passes on both synthesized netlists, `make
   hash-slack` passes, flat timing fails as above (and `make flat-timing-fault` shows it failing on truncated and
-  missing parasitics), and `make targets` passes the SLVT shares, the slice's IR share and the floorplan targets at both levels, and fails the top's VSS share (3.03%) and the flat VSS sum (3.60% against 3.0%).
+  missing parasitics), and `make targets` passes the SLVT shares, the slice's IR share and the floorplan targets at both levels, and fails the top's IR shares (VDD 3.07%, VSS 3.50%) and the flat sums (3.66% and 4.06% against 3.0%).
