@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_sample_cycles" # cycles per 16-channel sample in one slice, all hits
 max = 4.0
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 174.204 x 135.000 um, 1.3:1 at 54% starting utilization
+max = 23518.0

@@ -83,3 +83,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_pixel_cycles"  # cycles per output pixel per 16 input channels, all hits
 max = 9.0
+
+[[goal]]
+figure = "die_area_um2"        # bounding box of the L fixed at RTL freeze: 410.724 x 433.620 um, notch 30% of it
+max = 178099.0

@@ -87,7 +87,10 @@ proc worst {kind} {
 }
 set setup_before [worst max]
 set hold_before [worst min]
+# Slews are counted with the test pins free, as repair_design sees them below.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set slew_before [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # TIMING ECO
@@ -133,8 +136,9 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0))
     foreach tie [list TIELOx1_ASAP7_75t_$primary/L TIEHIx1_ASAP7_75t_$primary/H] {
       repair_tie_fanout -separation 0.5 $tie
     }
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
-    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
     # Setup is mended by sizing and Vt alone: rebuffering builds its trees from

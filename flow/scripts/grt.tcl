@@ -35,7 +35,12 @@ report_worst_slack -max
 report_worst_slack -min
 if {$repair_at_global_route} {
   global_route -start_incremental
+  # repair_design passes over nets held constant by case analysis, so the test
+  # pins are freed for it: run 17's scan-enable nets reached 66 of the slice's
+  # pins at up to 339 ps, and the top's clock gates' test enables at 861 ps.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_timing_args
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
