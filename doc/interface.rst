@@ -233,9 +233,19 @@ Dealing and slices
 ------------------
 
 The address generator issues one sample a cycle, a sample being one (pixel, tap, channel group), with the channel group
-changing fastest: for each tap of the pixel, every channel group in turn. It keeps one pixel in progress for each slice and issues to each slice whose request
-port is ready in turn, so a slice waiting on misses does not hold up the others. Each slice finishes a sample every 4
+changing fastest: for each tap of the pixel, every channel group in turn. It keeps one pixel in progress for each slice and grants the slices in turn, as
+given under Grant order, so a slice waiting on misses does not hold up the others. Each slice finishes a sample every 4
 cycles on hits, so the engine produces one output pixel every 9 cycles for each channel group.
+
+Slice 3's request and fill buses pass one register stage more than those of slices 0 to 2. The stage is a two-entry
+register slice in the top at the mouth of slice 3's channel, and the address generator and the AXI master see its
+ready for slice 3. Its ready on the request bus is low in the cycle after every transfer and in every cycle in which
+it holds two samples, and its ready on the fill bus is low in every cycle in which it holds two lines. A sample or line
+that the stage takes in cycle ``a`` is offered at slice 3's port from cycle ``a + 1``, or from cycle ``d + 1`` if the
+one ahead of it is taken at that port in cycle ``d``, whichever is later. While slice 3 is ready, each of its samples
+and lines therefore reaches its port one cycle after the generator or the fill bus hands it over, where the other
+slices take theirs in that same cycle. The stage keeps the order of slice 3's requests and of its fills, and drops or
+repeats none.
 
 Slice ports
 ~~~~~~~~~~~
@@ -289,6 +299,33 @@ slots at a fixed distance from the request port. ``wgt_data`` answers the read p
 top between the slice and its weight copy. ``req_ready`` stays low while the cache is being invalidated after
 ``ctl_start`` (64 cycles). The slice sends a pixel's partial sums when its last sample has been accumulated, and holds
 them while ``psum_ready`` is low, without stopping the next pixel.
+
+Grant order
+~~~~~~~~~~~
+
+A queue of three samples stands between the generator and each slice's request port. Each slice has three places,
+counted at the generator, and a place is held from a sample's grant until the sample leaves the queue. A sample taken
+in cycle ``m`` (``req_valid`` and ``req_ready`` high) leaves at the end of cycle ``m + 1``, so its place can be
+granted again in cycle ``m + 2``.
+
+A slice can be granted only when it has a free place and its pixel in progress has its three offset words in the
+buffer. Once the first sample of a pixel has been granted, the slice requests in every cycle in which it has a free
+place, until the pixel's last sample has been granted. The first sample of the next pixel is requested no earlier
+than the second cycle after that grant, and only once the pixel's offsets are in the buffer.
+
+The generator grants at most one sample a cycle, and it grants one in every cycle in which a slice requests. The grant
+goes to the first requesting slice after the slice granted last, counting up modulo 4, and after a core reset the count
+starts at slice 0. A slice that keeps requesting is therefore granted within four cycles, whatever the others do.
+
+A sample granted in cycle ``n`` is offered to its slice (``req_valid`` high with the sample) from cycle ``n + 5``, or
+from cycle ``m + 2`` if the sample ahead of it is taken in cycle ``m``, whichever is later. Each slice receives its
+samples in the order of their grants, and ``req_valid`` and the sample hold while ``req_ready`` is low. Note that a
+taken sample is still shown in cycle ``m + 1``, so ``req_ready`` must be low in that cycle. The slice takes at most one
+sample in four cycles, and slice 3's register stage drops its ready after every transfer. A slice that stops taking
+samples keeps its three places and stops requesting, and the other slices are granted as before.
+
+These cycles are those at the address generator's request outputs, where slice 3's ``req_ready`` is that of its
+register stage.
 
 Where requests meet
 -------------------

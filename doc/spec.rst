@@ -136,6 +136,14 @@ AXI read master
   queue entry}, up to 64 outstanding. R beats, in any order, pass a registered skid buffer (``m_axi_rready`` comes from
   a register) and go to all slices on one fill bus with a valid and a ``fill_ready`` for each slice.
 
+Slice 3 relays
+  Two two-entry register slices (``dce_skid_buffer``) at the mouth of slice 3's channel, ``u_slice3_request_relay`` on
+  its request bus and ``u_slice3_fill_relay`` on its fill bus, which keeps its own copy of the entry and line. The
+  address generator and the AXI master see the relays' ready in place of slice 3's. Each relay keeps the order of its
+  bus, and nothing is dropped or repeated under backpressure. The fill relay can take a line every cycle. The request
+  relay's ready is low in the cycle after each transfer, as the slice's is, because the generator pops a sample a
+  cycle after its transfer and still shows it in that cycle. Both take the core reset from a register of their own.
+
 Partial sum collector
   Takes each slice's partial sums, ``COLUMNS`` beats of 32 bits a pixel, and sends 128-bit words in the order of
   *Interface of guangxi-dce*, section "Partial sum output". Pixel numbers beyond the layer are skipped, and
@@ -327,7 +335,8 @@ Slice 3's channel route carries 391 nets (46 request, 137 weight, 25 line reques
 control, 6 test and the reset). No one layer holds them in a 12 um channel. Between slices 1 and 2 they use M2, M4 and
 M6 (333, 250 and 187 tracks), and between slices 2 and 3 they use M3, M5 and M7 (333, 250 and 187 tracks), less the
 power straps. The weight data has no register in the top, so this route sits on the weight path of slice 3, which is
-why its copy stands at the channel mouth.
+why its copy stands at the channel mouth. The request and fill buses are registered again at the mouth by the slice 3
+relays, so their paths through the channels start there.
 
 Pins:
 
@@ -438,7 +447,8 @@ before the top's, because the top's tree was balanced to a slice insertion delay
 reads 287.4 ps; and the buses to slice 3 cross the channel between slices 1 and 2 with three repeaters and no
 register. The budgets are therefore not yet met at slice 3: the tree's insertion delay is to follow the routed
 slice, and if that leaves slice 3 over its share, a register stage at the channel's mouth is the change that the
-budget calls for.
+budget calls for. The request and fill buses now have that stage (section "RTL freeze"), and slice 3's other buses
+cross as before.
 
 Sizing by COLUMNS
 ~~~~~~~~~~~~~~~~~
@@ -493,17 +503,60 @@ From the freeze on, an RTL change needs a reason from a sign-off report, a revie
 record of the run or test that gave it. The slice's outline is fixed with the freeze at 174.204 x 135.000 um (core
 169.884 x 130.680 um), which is what the frozen RTL's cell area gives at 54% starting utilization.
 
+The first change after the freeze comes from run 17's flat timing of both levels on their sign-off netlists and
+parasitics, at SS in the func mode (run record "Run 17: both levels from an empty build to their whole sign-off
+runs"). The top's share used at slice 3's inputs was 717 ps for requests and 750 ps for fills, against budgets of 562
+and 609 ps, and the worst path took 915 ps from the top's ``fill_data[125]`` register to slice 3's fill port register.
+About 118 ps of that path is slice 3's early clock, which the clock tree is to remove, but requests and fills are
+estimated to stay 20 to 40 ps over. Slice 3's request and fill buses therefore pass the slice 3 relays (section "Top
+units") at the mouth of its channel. Throughput and the ordering rules are unchanged, and slice 3's requests and
+fills reach its ports one cycle later. Every testbench run passes, and the workload run still gives 9.000 cycles a
+pixel and 4.000 a sample.
+
 Late change
 -----------
 
-After both levels pass sign-off, the set index will also fold the cg bits into the x/y XOR. The tags do not change,
-because cg is already in the tag. Only ``dce_set_hash`` changes, but it drives the address of every slice macro.
+After both levels pass sign-off, the set index also folds the channel group into the x/y XOR, so that the cgs of one
+corner no longer share a set. With the frozen index, five cgs of one corner fall in one set of four ways (*Design
+review*, R5). The new index is::
+
+    set = {y[3:1], x[3:1]} ^ {y[6:4], x[6:4]} ^ {cg[0], cg[1], cg[2], 3'b000}
+
+so cg[0] folds into set[5], cg[1] into set[4] and cg[2] into set[3], and cgs 0 to 7 of one corner take eight
+different sets. We fold into the row half of the index in reverse order, because the lowest cg bit is the one that
+most often tells two cgs apart. It flips the set bit of y[3], so a line of cg 1 shares its set with the cg 0 line 8
+rows away, which a slice's band of rows does not reach. Folded into set[3] or set[0] instead, it would pair the line
+with the next row or column of the same bank.
+
+Only ``dce_set_hash`` changes. Bank and tag stay as they are, because cg is already in the tag, but the set drives the
+address of every slice macro. The change leaves the all-hit rates alone and cuts the fills of the R1 workload
+(``test=wide_map``, 64 wide with 4 cgs) by 60%:
+
+===========================  ===========  =============
+Testbench figure             Frozen hash  With the fold
+===========================  ===========  =============
+wide_map fills a sample      0.571        0.227
+wide_map pixel_cycles        10.468       9.419
+workload pixel_cycles        9.000        9.000
+workload sample_cycles       4.000        4.000
+===========================  ===========  =============
+
+The figures come from ``make bench`` on the frozen tree and ``make eco-bench`` on the patched copy. With the fold,
+every slice reads each of its wide_map lines once (2,088 reads against 5,264). The reference model, in which each
+slice finishes a pixel before the next arrives, gives the same fills a sample.
 
 - The change lands as an ECO on the signed-off slice. Outline, pins and macro placement are kept, all four instances
   are replaced, and the top is timed again, flat, under the same limits.
 - The frozen RTL and scripts stay as they are. The RTL change is a patch in ``eco/`` that make applies to a copy, and
-  the ECO is a script on the frozen database with its own sign-off configuration.
+  the ECO is a script on the frozen database with its own sign-off configuration. That configuration holds the
+  slice's outline, pins, pin order and placement (filler aside) to the frozen final database, and the top's outline,
+  pins and pin order.
+- The patch carries the case files that the patched generator writes. The cases that crowd one set move their
+  positions by whole rows for each cg, so that ``set_five`` still puts ten of a slice's lines (five cgs at five rows,
+  in two columns) into one set of every bank, and ``fill`` seven.
 - Spare cells are placed in the slice from the first placement, XOR2x1 among them within 10 um of the hash logic.
+  The fold adds an XOR2 on set[5:3] in each of the four hash instances, 12 gates a slice against 4 XOR2x1 and 2
+  XNOR2x1 spares, so the ECO places the rest as new cells.
 - Every path through the hash to a macro address keeps at least 80 ps of setup slack at SS, because one more XOR2
   level with its derate costs 44 to 75 ps.
 

@@ -78,6 +78,7 @@ module dce_top (
   (* keep *) logic slice1_rst_n;
   (* keep *) logic slice2_rst_n;
   (* keep *) logic slice3_rst_n;
+  (* keep *) logic relay_rst_n;
 
   always_ff @(posedge clk) begin
     control_rst_n <= core_rst_n;
@@ -91,6 +92,7 @@ module dce_top (
     slice1_rst_n <= core_rst_n;
     slice2_rst_n <= core_rst_n;
     slice3_rst_n <= core_rst_n;
+    relay_rst_n <= core_rst_n;
   end
 
   dce_reset_sync u_ring_reset (
@@ -324,26 +326,84 @@ module dce_top (
 
   // SLICE CONTROL REGISTERS
   // Each slice has its own start register, so that each can be placed toward
-  // its slice. The slices leave reset at the same edge as the top's units,
+  // its slice. The copies carry keep, because synthesis merges equal
+  // registers. The slices leave reset at the same edge as the top's units,
   // which hold every request and ready to them low until then.
+  (* keep *) logic slice0_start;
+  (* keep *) logic slice1_start;
+  (* keep *) logic slice2_start;
+  (* keep *) logic slice3_start;
   logic [3:0]  ctl_start;
   logic [11:0] slice_hits;
   logic [11:0] slice_misses;
   logic [3:0]  slice_idle;
 
+  assign ctl_start = {slice3_start, slice2_start, slice1_start, slice0_start};
+
   always_ff @(posedge clk) begin
     if (!slice_control_rst_n) begin
-      ctl_start <= '0;
+      slice0_start <= 1'b0;
+      slice1_start <= 1'b0;
+      slice2_start <= 1'b0;
+      slice3_start <= 1'b0;
       hits_seen <= '0;
       misses_seen <= '0;
       idle_seen <= '0;
     end else begin
-      ctl_start <= {4{layer_start}};
+      slice0_start <= layer_start;
+      slice1_start <= layer_start;
+      slice2_start <= layer_start;
+      slice3_start <= layer_start;
       hits_seen <= slice_hits;
       misses_seen <= slice_misses;
       idle_seen <= slice_idle;
     end
   end
+
+  // SLICE 3 RELAYS
+  // Slice 3's request and fill buses are registered at the mouth of its channel. The
+  // address generator pops a sample a cycle after its transfer and shows the old one in
+  // that cycle, so the request relay drops its ready for the cycle after every transfer,
+  // as the slice does. The fill relay needs no such hold, because the AXI master offers
+  // a line once and offers it again only when the registered ready shows a refusal.
+  logic         request_taken;
+  logic         slice3_req_valid;
+  logic         slice3_req_ready;
+  logic [43:0]  slice3_req_sample;
+  logic         slice3_fill_valid;
+  logic         slice3_fill_ready;
+  logic [3:0]   slice3_fill_entry;
+  logic [127:0] slice3_fill_data;
+
+  assign request_taken = req_valid[3] & req_ready[3];
+
+  dce_skid_buffer #(
+    .WIDTH (44)
+  ) u_slice3_request_relay (
+    .clk       (clk),
+    .rst_n     (relay_rst_n),
+    .allow     (~request_taken),
+    .in_valid  (req_valid[3]),
+    .in_ready  (req_ready[3]),
+    .in_data   (req_sample[175:132]),
+    .out_valid (slice3_req_valid),
+    .out_ready (slice3_req_ready),
+    .out_data  (slice3_req_sample)
+  );
+
+  dce_skid_buffer #(
+    .WIDTH (132)
+  ) u_slice3_fill_relay (
+    .clk       (clk),
+    .rst_n     (relay_rst_n),
+    .allow     (1'b1),
+    .in_valid  (fill_valid[3]),
+    .in_ready  (fill_ready[3]),
+    .in_data   ({fill_entry, fill_data}),
+    .out_valid (slice3_fill_valid),
+    .out_ready (slice3_fill_ready),
+    .out_data  ({slice3_fill_entry, slice3_fill_data})
+  );
 
   // SLICES AND WEIGHT COPIES
   // A slice reads its own copy straight from its port registers and takes the
@@ -486,17 +546,17 @@ module dce_top (
   dce_slice u_slice3 (
     .clk         (clk),
     .rst_n       (slice3_rst_n),
-    .req_valid   (req_valid[3]),
-    .req_ready   (req_ready[3]),
-    .req_x       (req_sample[175:168]),
-    .req_y       (req_sample[167:160]),
-    .req_fx      (req_sample[159:156]),
-    .req_fy      (req_sample[155:152]),
-    .req_mask    (req_sample[151:144]),
-    .req_cg      (req_sample[143:141]),
-    .req_tap     (req_sample[140:137]),
-    .req_skip    (req_sample[136:133]),
-    .req_last    (req_sample[132]),
+    .req_valid   (slice3_req_valid),
+    .req_ready   (slice3_req_ready),
+    .req_x       (slice3_req_sample[43:36]),
+    .req_y       (slice3_req_sample[35:28]),
+    .req_fx      (slice3_req_sample[27:24]),
+    .req_fy      (slice3_req_sample[23:20]),
+    .req_mask    (slice3_req_sample[19:12]),
+    .req_cg      (slice3_req_sample[11:9]),
+    .req_tap     (slice3_req_sample[8:5]),
+    .req_skip    (slice3_req_sample[4:1]),
+    .req_last    (slice3_req_sample[0]),
     .wgt_enable  (wgt_enable[3]),
     .wgt_address (wgt_address[3]),
     .wgt_data    (wgt_data[511:384]),
@@ -506,10 +566,10 @@ module dce_top (
     .miss_x      (miss_x[31:24]),
     .miss_y      (miss_y[31:24]),
     .miss_cg     (miss_cg[11:9]),
-    .fill_valid  (fill_valid[3]),
-    .fill_ready  (fill_ready[3]),
-    .fill_entry  (fill_entry),
-    .fill_data   (fill_data),
+    .fill_valid  (slice3_fill_valid),
+    .fill_ready  (slice3_fill_ready),
+    .fill_entry  (slice3_fill_entry),
+    .fill_data   (slice3_fill_data),
     .psum_valid  (slice_psum_valid[3]),
     .psum_ready  (slice_psum_ready[3]),
     .psum_data   (slice_psum_data[127:96]),
