@@ -5,12 +5,15 @@ BUILD ?= build
 BENCH_DIR := $(BUILD)/bench
 BENCH_BIN := $(BENCH_DIR)/dce_tb
 BENCH_PERIOD := 0.937
+# The deal monitor is bound inside the address generator. The sign-off bench may not reach inside the design, and
+# its mutants run on a flattened top, so only this build carries the monitor.
 BENCH_FILES := rtl/common/dce_pkg.sv \
 	$(filter-out rtl/common/dce_pkg.sv,$(wildcard rtl/common/*.sv)) \
 	$(wildcard models/*.sv) \
 	$(wildcard rtl/slice/*.sv) \
 	$(wildcard rtl/top/*.sv) \
-	tb/dce_tb.sv
+	tb/dce_tb.sv \
+	tb/dce_deal_monitor.sv
 VERILATOR ?= verilator
 
 $(BENCH_BIN): $(BENCH_FILES) tb/bench.mk
