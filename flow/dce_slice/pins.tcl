@@ -55,26 +55,30 @@ foreach name $ordered {
 puts [format "pins: %d on the west edge, %.3f um apart" [llength $ordered] $step]
 
 # EDGE BAND
-# The slice keeps its own wires out of a band along its edges, on every layer
-# that the top routes beside it, so that the top's wires in the channels never
-# come closer than the band to a slice wire. The blockages also make the
-# abstract's cover obstruction the whole die on each layer, whatever the
-# routes, so that the top routes on one abstract from placement to sign-off
-# (run 17's abstract moved 14 nm between the placed and routed slice, and the
-# top's new route left 46 violations against the slices' edges). The west
-# edge's M4 and M6 stay open for the pins.
+# The slice keeps its own wires out of a band along its edges, on the layers
+# that run beside each edge (M2, M4 and M6 along the north and south edges,
+# M1, M3 and M5 along the east and west edges), so that the top's wires in the
+# channels never run closer than the band to a slice wire. The blockages also
+# make the abstract's cover obstruction the whole die on each layer, whatever
+# the routes, so that the top routes on one abstract from placement to
+# sign-off (run 17's abstract moved 14 nm between the placed and routed slice,
+# and the top's new route left 46 violations against the slices' edges).
+# Blocking every layer in the band took the vertical capacity of the gcells
+# along the south edge, below the line macros, and global route overflowed.
 set edge_band 0.5                   ;# um
 set band [expr {round($edge_band * [$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_x1 [$die xMax]
 set die_y1 [$die yMax]
-foreach layer_name {M1 M2 M3 M4 M5 M6} {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+set tech [[ord::get_db] getTech]
+foreach layer_name {M2 M4 M6} {
+  set layer [$tech findLayer $layer_name]
   odb::dbObstruction_create $block $layer 0 [expr {$die_y1 - $band}] $die_x1 $die_y1
   odb::dbObstruction_create $block $layer 0 0 $die_x1 $band
-  odb::dbObstruction_create $block $layer [expr {$die_x1 - $band}] 0 $die_x1 $die_y1
-  if {$layer_name ni $pin_layers} {
-    odb::dbObstruction_create $block $layer 0 0 $band $die_y1
-  }
 }
-puts "edge band: $edge_band um on M1 to M6, west edge open on $pin_layers"
+foreach layer_name {M1 M3 M5} {
+  set layer [$tech findLayer $layer_name]
+  odb::dbObstruction_create $block $layer 0 0 $band $die_y1
+  odb::dbObstruction_create $block $layer [expr {$die_x1 - $band}] 0 $die_x1 $die_y1
+}
+puts "edge band: $edge_band um, M2, M4 and M6 along the north and south edges, M1, M3 and M5 along the east and west edges"

@@ -104,3 +104,28 @@ foreach iterm [$far getITerms] {
   }
 }
 puts "channel repeaters: $repeater_count on $nets nets"
+
+# SLICE 3 RELAYS
+# The register stage on slice 3's request and fill buses stands at the mouth
+# of the channel, so that the far half of each path starts at the first
+# repeater. Its cells are held in a region just inside the mouth, clear of the
+# slices' halos.
+set relay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_slice3_*_relay.* [$inst getName]] || [$inst getName] eq "relay_rst_n_reg"} {
+    lappend relay_cells $inst
+  }
+}
+if {[llength $relay_cells] == 0} {
+  error "no cells of slice 3's relays found"
+}
+set dbu [$block getDbUnitsPerMicron]
+set relay_length 30.0               ;# um along the channel
+set relay_region [odb::dbRegion_create $block slice3_relays]
+odb::dbBox_create $relay_region [$beside_box xMin] [expr {[$beside_box yMax] + round($block_halo * $dbu)}] \
+  [expr {[$beside_box xMin] + round($relay_length * $dbu)}] [expr {[[$above getBBox] yMin] - round($block_halo * $dbu)}]
+$relay_region setRegionType INCLUSIVE
+foreach inst $relay_cells {
+  $relay_region addInst $inst
+}
+puts [format "slice 3 relays: %d cells in a region %.1f um along the channel from its mouth" [llength $relay_cells] $relay_length]

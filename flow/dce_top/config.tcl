@@ -55,7 +55,7 @@ set memory_gap 4.0                  ;# between stacked memories, two halos
 # Across a 11.9 um channel there are about 264 M2 tracks (one in seven under
 # the rails), 247 on M4 and 185 on M6, so M4 and M6 alone would be 90% full
 # and M2 is needed too, for 56% in all. The south-running channel has 333 M3,
-# 250 M5 and about 150 M7 tracks beside the M7 straps.
+# 250 M5 and about 120 M7 tracks beside the M7 straps (three strap pairs cross it).
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25          ;# the platform's own track reduction for global route
@@ -67,12 +67,19 @@ set south_pin_layers {M5 M7}
 # bumps stand 50 um apart and the nearest bump of the other rail 35 um away.
 set bump_pitch 50.0
 set bump_size 16.0
+# The M7 straps stand in VDD and VSS pairs, and a pair is centred on each
+# slice's vertical centre line (x = 135.270 and 321.462 um, 36 pitches apart),
+# because sign-off draws a slice's current from the middle of each of its M6
+# straps, 1.32 ohm/um of M6 from the nearest strap of the net. M8 is at the
+# kit's maximum width, and M8 and M9 keep the 1.0 um spacing of wide metal.
 set m7_strap_width 0.544
-set m7_strap_pitch 5.4              ;# each net, so a 8.93 um bank is crossed by both
-set m8_strap_width 1.6
-set m8_strap_pitch 10.8
-set m9_strap_width 1.6
-set m9_strap_pitch 10.8             ;# a 16 um pad covers one or two straps of its net
+set m7_strap_pitch 5.172            ;# a pair, so a 8.93 um bank is crossed by both nets
+set m7_strap_spacing 0.136
+set m7_strap_offset 3.470           ;# centre of the pair's VSS strap from the core's edge
+set m8_strap_width 2.0
+set m8_strap_pitch 6.0
+set m9_strap_width 2.6
+set m9_strap_pitch 7.2              ;# a 16 um pad covers two or three straps of its net
 
 # PLACEMENT
 # Repeaters at least every 150 um: the top's fill bus to slice 3 had one
@@ -92,15 +99,18 @@ set repair_timing_args {-skip_buffer_removal}
 set clock_port clk
 set register_tree_macros {fakeram_256x128 fakeram7_256x34}
 set root_fed_macros {dce_slice}
-# The slice's mean clock arrival at its port registers at SS: 281 ps on run
-# 11's slice, whose routed registers read within 3 ps of its tree estimate;
-# the gate balance of run 13's tree moved the slice's register mean from 250
-# to 281 ps, so 31 ps more.
-set block_insertion_delay 312       ;# ps
+# The slices' insertion delay is read from their SS views (mean register
+# arrival after the clock pin, no driving cell). Run 17's tree took a fixed
+# 312 ps, and flat timing then found slice 3's port registers clocked 118 ps
+# before the top's registers that feed them.
 set delay_tolerance 10              ;# ps
+# Leaves of at most 16 sinks within 30 um: with the tree builder's own choice
+# (20 sinks, 50 um) run 17 had leaf buffers at 33 to 35 loads after repair and
+# 143 ps of clock slew at TT on one wide leaf.
+set cts_args {-sink_clustering_size 16 -sink_clustering_max_diameter 30}
 set branch_east_of 48.0             ;# um, the spine's east edge
 set setup_margin 0
-set hold_margin 5
+set hold_margin 8                   ;# ps, run 17 kept 5 ps and read -0.7 ps at FF after the ECO route
 
 # SCAN
 set scan_chains {{8 clk} {9 clk} {10 ring_clk}} ;# chain index on scan_in/scan_out, clock

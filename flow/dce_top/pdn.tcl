@@ -6,8 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 join the M7 straps by stacked vias, so M3 to M6 stay free
-# for the channels. M7 carries each net every 5.4 um, which crosses every
-# memory and every slice strap, M8 and M9 spread the bump current. The cut
+# for the channels. M7 carries a VDD and VSS pair every 5.172 um, which
+# crosses every memory and every slice strap, M8 and M9 spread the bump
+# current. pdngen places the pair's VSS strap first. The cut
 # pitches keep V6 and V8 arrays to the kit's spacing, which pdngen's default
 # arrays break above M6. The M9 straps are the block's supply pins, and the
 # bumps land on them. pdngen leaves the notch's obstructions clear.
@@ -15,7 +16,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
-  -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -offset 1.35
+  -spacing $m7_strap_spacing -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
   -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \

@@ -78,8 +78,11 @@ if {[info exists branch_east_of]} {
 # which the tree's upper levels are routed.
 set_wire_rc -clock -layer M5
 set clock_buffers [lmap size {4 8 12 16f} {string cat BUFx$size _ASAP7_75t_ $primary}]
+if {![info exists cts_args]} {
+  set cts_args {}
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$primary -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$cts_args
 log_step clock_tree
 
 # Each macro gets a clock buffer of its own, placed on the closest leaf
@@ -325,6 +328,19 @@ log_step gate_balance
 # notch is, the register tree is delayed behind the root instead, and the
 # other blocks' feeds are then delayed to match.
 if {[llength $root_clock_pins] > 0} {
+  set insertions {}
+  foreach master $root_fed_macros {
+    set path $build/../$master/${master}_insertion.txt
+    if {![file exists $path]} {
+      error "$path is missing: the top's tree needs the block's views from its clock tree or later"
+    }
+    set channel [open $path]
+    lappend insertions [string trim [read $channel]]
+    close $channel
+  }
+  set block_insertion_delay [tcl::mathfunc::max {*}$insertions]
+  puts [format "block insertion delay from the blocks' views: %.1f ps" $block_insertion_delay]
+
   proc block_arrivals {} {
     set arrivals {}
     foreach iterm $::root_clock_pins {
@@ -379,11 +395,13 @@ report_worst_slack -max
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_timing_args
 log_step repair_setup
 
-# Hold is repaired with scan_en left free, so that the chains' shift paths
-# are repaired with the functional ones.
-unset_case_analysis [get_ports scan_en]
+# Hold is repaired with scan_en and test_mode left free, so that the chains'
+# shift paths and the shift mode's clocking (run 17's top missed hold by
+# 3.9 ps in shift at the reset synchronizers) are repaired with the
+# functional ones.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 log_step repair_hold
 
 detailed_placement

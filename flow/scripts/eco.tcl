@@ -86,9 +86,10 @@ proc worst {kind} {
   return [expr {$slack eq "" ? 0 : $slack}]
 }
 set setup_before [worst max]
-set hold_before [worst min]
-# Slews are counted with the test pins free, as repair_design sees them below.
+# Hold and slews are judged with the test pins free, as the repairs below see
+# them, so that misses of the shift mode also start a repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_before [worst min]
 set slew_before [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -138,9 +139,8 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0))
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
-    set_case_analysis 0 [get_ports test_mode]
     repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     # Setup is mended by sizing and Vt alone: rebuffering builds its trees from
     # global routes, which a routed database read afresh does not have (RSZ-0074).
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \

@@ -28,4 +28,24 @@ if {$stage eq "7_final"} {
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$top.lef
+
+  # CLOCK INSERTION
+  # The mean arrival at the registers after the clock pin, with no driving
+  # cell, is what the top's tree must allow for ahead of its own registers.
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register clock pins with an arrival in clk"
+  }
+  set insertion [open $build/${top}_insertion.txt w]
+  puts $insertion [format "%.1f" [expr {$sum / $count}]]
+  close $insertion
+  puts [format "clock insertion: %.1f ps mean over %d register clock pins" [expr {$sum / $count}] $count]
 }
