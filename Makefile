@@ -8,10 +8,13 @@ help:
 	@echo "targets: test bench model slice-place slice-final top-place top-final signoff ci"
 
 -include tb/bench.mk
+-include eco/eco.mk
+-include eco/physical.mk
 -include tb/own_sims.mk
 -include verif/murphi/model.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
+-include flow/handoff.mk
 
 .PHONY: help
 
