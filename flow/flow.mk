@@ -66,6 +66,24 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach master,fakeram_256x128 fakeram7_256x34 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(master).lef)
 
+# GDS_RECIPE streams GDS_DIR/7_final.def as the cell GDS_DESIGN, with the kit's
+# cells and the GDS of each hardened block in GDS_BLOCKS (whose abstracts are
+# GDS_BLOCK_LEFS). The layer table's LEF paths count from the DEF's folder, or
+# the GDS loses its vias. The tag macros have no layout in the kit, so their
+# cells stay empty. KLayout joins a wire's points into one path, so
+# gds_wire_ends.py gives back the wire ends that the database has beyond a
+# short end segment.
+define GDS_RECIPE
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(GDS_DIR)/klayout.lyt --reference-dir $(GDS_DIR) --lef-files $(KLAYOUT_LEFS) $(GDS_BLOCK_LEFS) \
+	> $(GDS_DIR)/7_gds.log 2>&1
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(GDS_DESIGN) -rd in_def=$(GDS_DIR)/7_final.def \
+	-rd in_files="$(GDS_FILES) $(GDS_BLOCKS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(GDS_DIR)/klayout.lyt \
+	-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(GDS_DIR)/7_gds.log 2>&1 || (tail -n 20 $(GDS_DIR)/7_gds.log; exit 1)
+klayout -zz -r $(FLOW_SCRIPTS)/gds_wire_ends.py -rd gds=$@ >> $(GDS_DIR)/7_gds.log 2>&1 \
+	|| (tail -n 20 $(GDS_DIR)/7_gds.log; exit 1)
+endef
+
 define backend_rules
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/4_place.odb FORCE
 	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
@@ -97,22 +115,13 @@ $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
 	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/7_final.log; exit 1)
 
-# The layer table's LEF paths count from the DEF's folder, or the GDS loses its
-# vias. The tag macros have no layout in the kit, so their cells stay empty.
-# KLayout joins a wire's points into one path, so gds_wire_ends.py gives back
-# the wire ends that the database has beyond a short end segment.
+$(BUILD)/$(1)/7_final.gds: GDS_DIR = $(BUILD)/$(1)
+$(BUILD)/$(1)/7_final.gds: GDS_DESIGN = $(1)
+$(BUILD)/$(1)/7_final.gds: GDS_BLOCK_LEFS = $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/$$(block).lef)
+$(BUILD)/$(1)/7_final.gds: GDS_BLOCKS = $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)
 $(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $(FLOW_SCRIPTS)/gds_wire_ends.py \
 		$$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
-		--lef-files $(KLAYOUT_LEFS) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/$$(block).lef) \
-		> $(BUILD)/$(1)/7_gds.log 2>&1
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/7_final.def \
-		-rd in_files="$(GDS_FILES) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/7_final.gds)" \
-		-rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/7_gds.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/7_gds.log; exit 1)
-	klayout -zz -r $(FLOW_SCRIPTS)/gds_wire_ends.py -rd gds=$$@ >> $(BUILD)/$(1)/7_gds.log 2>&1 \
-		|| (tail -n 20 $(BUILD)/$(1)/7_gds.log; exit 1)
+	$$(GDS_RECIPE)
 
 $(2)-cts: $(BUILD)/$(1)/5_cts.odb
 $(2)-grt: $(BUILD)/$(1)/6_grt.odb

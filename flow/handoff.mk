@@ -24,14 +24,14 @@ endef
 $(eval $(call handoff_sdc,dce_slice,$(BUILD)/dce_slice,$(dce_slice_ENV)))
 $(eval $(call handoff_sdc,dce_top,$(BUILD)/dce_top,$(TOP_ENV)))
 $(eval $(call handoff_sdc,dce_slice,$(BUILD)/dce_slice_eco,$(dce_slice_ENV)))
-$(eval $(call handoff_sdc,dce_top,$(BUILD)/dce_top_eco,$(TOP_ENV)))
+$(eval $(call handoff_sdc,dce_top,$(ECO_TOP_DIR),$(TOP_ENV)))
 
 HANDOFF_SETS := frozen/dce_slice:$(BUILD)/dce_slice frozen/dce_top:$(BUILD)/dce_top \
-	eco/dce_slice:$(BUILD)/dce_slice_eco eco/dce_top:$(BUILD)/dce_top_eco
+	eco/dce_slice:$(BUILD)/dce_slice_eco eco/dce_top:$(ECO_TOP_DIR)
 
 handoff: slice-views top-views slice-eco-views top-eco-views \
 		$(foreach mode,$(HANDOFF_MODES),$(BUILD)/dce_slice/dce_slice_$(mode).sdc $(BUILD)/dce_top/dce_top_$(mode).sdc \
-		$(BUILD)/dce_slice_eco/dce_slice_$(mode).sdc $(BUILD)/dce_top_eco/dce_top_$(mode).sdc)
+		$(BUILD)/dce_slice_eco/dce_slice_$(mode).sdc $(ECO_TOP_DIR)/dce_top_$(mode).sdc)
 	@missing=0; \
 	for set in $(HANDOFF_SETS); do \
 		target=$(HANDOFF_DIR)/$${set%%:*}; \
