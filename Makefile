@@ -14,6 +14,7 @@ help:
 -include verif/murphi/model.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
+-include eco/top.mk
 -include flow/handoff.mk
 
 .PHONY: help

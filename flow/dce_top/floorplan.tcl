@@ -179,7 +179,11 @@ foreach name $banks {
 
 # TAPS AND HALOS
 # The platform's tap script cuts rows around every macro and block by the halo.
-set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_$primary
+# The top takes the slice's tap master, not its own first flavour's: with
+# TAPCELL_ASAP7_75t_R here, sign-off's wells check at the top did not count the
+# slices' TAPCELL_ASAP7_75t_L and reported 2,928 of their n-wells without a
+# tap (run 17); with one master at both levels a copy of that GDS passed.
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
 set ::env(MACRO_ROWS_HALO_X) $macro_halo
 set ::env(MACRO_ROWS_HALO_Y) $macro_halo
 source $platform/openRoad/tapcell.tcl
