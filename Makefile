@@ -30,14 +30,21 @@ test: ci
 .PHONY: ci test
 
 # SIGN-OFF
-# Every level from its sources to GDS, the slice's hand-off views from its
-# final database, then the whole sign-off at each level and the project's own
-# checks. It takes hours and runs outside CI.
+# Every level from its sources to GDS, the slice's views from its final
+# database, then the ECO on the frozen slice and the top on the ECO slice.
+# Each configuration's whole run ends before the next starts, the slice's
+# first, because the top's levels check reads the slice's verdict on the same
+# GDS. Then the project's own checks. A failing run does not stop the others,
+# but fails the target. It takes hours and runs outside CI.
 SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing targets hash-slack
+SIGNOFF_CONFIGS := dce_slice dce_top dce_slice_eco dce_top_eco
 
-signoff: slice-final slice-views top-final
-	signoff run signoff/dce_slice.toml -j 6
-	signoff run signoff/dce_top.toml -j 6
-	$(MAKE) -k SCAN_NETLIST=7_final.v $(SIGNOFF_OWN_CHECKS)
+signoff: slice-final slice-views top-final slice-eco slice-eco-views top-eco top-eco-views
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j 6 || status=1; \
+	done; \
+	$(MAKE) -k SCAN_NETLIST=7_final.v $(SIGNOFF_OWN_CHECKS) || status=1; \
+	exit $$status
 
 .PHONY: signoff

@@ -66,6 +66,7 @@ name = "dce_slice"
 lef = "build/dce_slice_eco/dce_slice.lef"
 gds = "build/dce_slice_eco/7_final.gds"
 lib = { slow = "build/dce_slice_eco/dce_slice_SS.lib", typical = "build/dce_slice_eco/dce_slice_TT.lib", fast = "build/dce_slice_eco/dce_slice_FF.lib" }
+report = "build/signoff/dce_slice_eco/report.json"
 
 # SCAN
 [[inserted]]
