@@ -513,6 +513,11 @@ units") at the mouth of its channel. Throughput and the ordering rules are uncha
 fills reach its ports one cycle later. Every testbench run passes, and the workload run still gives 9.000 cycles a
 pixel and 4.000 a sample.
 
+The second change comes from run 17's sign-off of the top, whose RTL comparison found the four slice-start registers
+merged into one by synthesis (three slice inputs and 548 registers downstream compared unequal). The four registers
+are now separate single-bit registers with the keep attribute, like the units' reset copies, because synthesis
+merges the bits of one vector register whatever its attribute. The function is unchanged.
+
 Late change
 -----------
 

@@ -109,7 +109,16 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/stamps/eco
 	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1)
 
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_eco.odb FORCE
+# A second round of the same ECO on the first's result: run 17's slice kept
+# -9.5 ps after one round, since the new route moves the wires that the
+# repair was judged on.
+$(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/6_eco.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/eco.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/6_eco2.odb: $(BUILD)/$(1)/stamps/eco2
+	$(3) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl \
+		> $(BUILD)/$(1)/6_eco2.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_eco2.log; exit 1)
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_eco2.odb FORCE
 	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/final.tcl)
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
 	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
@@ -126,7 +135,7 @@ $(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $(FLOW_SCRIPTS)/gds_wire_en
 $(2)-cts: $(BUILD)/$(1)/5_cts.odb
 $(2)-grt: $(BUILD)/$(1)/6_grt.odb
 $(2)-route: $(BUILD)/$(1)/6_route.odb
-$(2)-eco: $(BUILD)/$(1)/6_eco.odb
+$(2)-eco: $(BUILD)/$(1)/6_eco2.odb
 $(2)-final: $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.gds
 .PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
 endef

@@ -7,7 +7,14 @@ proc log_step {name} {
 }
 set stage_start [clock milliseconds]
 
-read_db $build/6_route.odb
+# ROUNDS
+# The first round reads the routed database, the second the first's result,
+# and each writes its own. A round that finds nothing to mend passes its input
+# through.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco"}]
+set eco_name [string range $eco_output 2 end]
+read_db $build/$eco_input.odb
 set block [ord::get_db_block]
 
 # BLOCK ABSTRACTS
@@ -69,7 +76,7 @@ proc extracted {spef} {
     read_spef -corner $corner $spef
   }
 }
-extracted $build/6_eco.spef
+extracted $build/$eco_output.spef
 log_step extraction
 
 # The worst slack over every path group: find_timing_paths gives one path a
@@ -205,7 +212,7 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0))
   # stubborn-tile passes left the top's last 43 violations as they were while
   # its memory grew past 26 GB (run 15).
   set_thread_count 8
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
+  detailed_route -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter 8 -verbose 1
   log_step detailed_route
 
   filler_placement [concat {*}[lmap vt $vt_list {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
@@ -215,15 +222,15 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0))
   # The database is written before the extraction, which takes the router's
   # patches off the wires (14,731 M2 minimum-area misses at sign-off on the
   # slice of run 17, written after it).
-  write_db $build/6_eco.odb
+  write_db $build/$eco_output.odb
   set written 1
-  extracted $build/6_eco.spef
+  extracted $build/$eco_output.spef
   puts [format "after the eco: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
     [worst max] $setup_before [worst min] $hold_before]
 }
 
 # REPORTS
-set timing_report $reports/eco_timing.rpt
+set timing_report $reports/${eco_name}_timing.rpt
 report_tns > $timing_report
 report_wns >> $timing_report
 report_worst_slack -max >> $timing_report
@@ -232,8 +239,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
 report_design_area
 
-# Left as routed, the database is the route stage's file: the one read here
-# has lost its patches in the extraction.
+# Left as it was, the database is the input file: the one read here has lost
+# its patches in the extraction.
 if {!$written} {
-  file copy -force $build/6_route.odb $build/6_eco.odb
+  file copy -force $build/$eco_input.odb $build/$eco_output.odb
 }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-read_db $build/6_eco.odb
+read_db $build/6_eco2.odb
 
 # CHECKS
 check_placement -verbose
