@@ -36,7 +36,7 @@ test: ci
 # first, because the top's levels check reads the slice's verdict on the same
 # GDS. Then the project's own checks. A failing run does not stop the others,
 # but fails the target. It takes hours and runs outside CI.
-SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing targets hash-slack
+SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing flat-timing-eco targets hash-slack
 SIGNOFF_CONFIGS := dce_slice dce_top dce_slice_eco dce_top_eco
 
 signoff: slice-final slice-views top-final slice-eco slice-eco-views top-eco top-eco-views

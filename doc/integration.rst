@@ -119,8 +119,9 @@ every later packet out of step until its next reset.
 Outline and placement
 ---------------------
 
-The block is an L. At the first placement its bounding box is 409.3 x 432.0 um, and the notch, 187.7 x 283.4 um at the
-northeast corner (30.1% of the box), is left for the NPU's DMA block. The final sizes are those of the block's LEF.
+The block is an L. Its bounding box is 410.724 x 433.620 um, and the notch at the northeast corner (x >= 222.372 um,
+y >= 149.184 um, 30.1% of the box) is left for the NPU's DMA block. These are the sizes fixed at the RTL freeze and
+held by the block's LEF.
 
 =============  ====================================================================
 Edge           Pins
@@ -138,14 +139,17 @@ which we check in the LEF when it is first written.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, always on, at 0.70 V typical. It is fed from bumps on M9 over the L.
+The block has one supply pair, VDD and VSS, always on, at 0.70 V typical. Its supply pins are the M9 straps over the
+whole L (2.6 um wide, each net every 7.2 um), and the chip's bumps land on them.
 
-- Each rail's bumps must stand at most 50 um apart over the whole L. The block's M9 straps run under the bump pads, so
-  the bump map must be fixed before the top's grid is built.
-- The block's own static drop is held to 3% of the supply a rail, measured from the bumps (2.3% in the top's grid and
-  0.7% inside a slice). Drop ahead of the bumps is the chip's.
-- Power is about 168 mW, of which the SRAMs are 118 mW. Both are estimates on abstract SRAM models, and the figure is
-  replaced by the one from the workload's activity at sign-off.
+- The bumps stand on a 50 um square for each rail, the two squares offset by half a pitch in both directions, with
+  16 um pads; a site counts where its pad lies inside the L (98 sites). ``flow/dce_top/power_sources.toml`` lists the
+  feed points that sign-off uses, three on every strap of the net under each pad, and is generated from the grid by
+  ``flow/dce_top/bumps.tcl``. The bump map must match it.
+- Below the bumps the block's static drop is held to 3% of the supply a rail: 2.3% in the top's grid and 0.7% inside
+  a slice. Drop ahead of the bumps is the chip's.
+- Power and drop rest on the SRAMs' typical-only views and abstract power figures (4 mW a 256x128, 2 mW a 64x64,
+  1.5 mW a 256x34), so they are estimates.
 
 Scan
 ----
@@ -169,19 +173,23 @@ are given by the scan report of that netlist.
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout, from the final routed database of each level. They are not
-committed, and none has been built yet.
+``make handoff`` builds the views below from a clean checkout into ``build/handoff/DESIGN/LEVEL``, where DESIGN is
+``frozen`` (the design as signed off before the late change) or ``eco`` (the released design, with the late change)
+and LEVEL is ``dce_top`` or ``dce_slice``. It fails when a view is missing or empty. The views are not committed.
 
 ==============  ========================================================================================
 View            Content
 ==============  ========================================================================================
-GDS             ``dce_top`` with the four slices merged in
-LEF             abstract of ``dce_top``, its outline, pins and obstructions
-Liberty         timing view of ``dce_top`` at the slow and fast corners, one corner a session
-netlist         Verilog of ``dce_top`` and ``dce_slice`` after scan insertion and routing
-SPEF            parasitics of each level at each corner
-SDC             constraints of ``func`` and ``shift``
+GDS             the level's layout, ``dce_top`` with the four slices merged in
+LEF             abstract: outline, pins and obstructions (the slice's cover every layer it uses)
+Liberty         timing view at SS, TT and FF, one corner a session
+netlist         Verilog after scan insertion and routing
+SPEF            extracted parasitics at SS, TT and FF
+SDC             the constraints of ``func`` and of ``shift``, as each mode reads them
 ==============  ========================================================================================
 
-The Liberty views are written from constraints without driving cells on the ports, so the driver is not counted into
-every arc, and one corner is loaded at a time, so the fast view does not take the slow clock-to-output.
+The Liberty views of the slice are written from constraints without driving cells on the ports, so the driver is
+not counted into every arc, and one corner is loaded at a time, so the fast view does not take the slow
+clock-to-output. The top's timing views are written the same way but from the top's constraints, which keep their
+driving cells, so each of its input arcs includes a ``BUFx2`` driver. The SRAM views are typical only, so every
+timing view is an estimate.

@@ -25,6 +25,12 @@ flat-timing:
 	done; \
 	exit $$status
 
+# The same on the ECO's two sign-off runs, the top with the ECO slice in all
+# four places.
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_eco FLAT_SLICE_RUN=$(BUILD)/signoff/dce_slice_eco \
+		FLAT_TOP_RUN=$(BUILD)/signoff/dce_top_eco
+
 # The script must fail on a slice whose parasitics stop halfway and on a top
 # without parasitics.
 FLAT_FAULT_DIR := $(FLAT_DIR)/fault
@@ -88,7 +94,7 @@ targets-fault-ir:
 	grep -Eq '^FAIL ir_share/dce_slice +VDD' $(TARGETS_FAULT_DIR)/ir.txt
 	grep -Eq '^FAIL ir_flat/VDD +[0-9.]+ mV' $(TARGETS_FAULT_DIR)/ir.txt
 
-.PHONY: flat-timing flat-timing-fault targets targets-fault targets-fault-slvt targets-fault-ir
+.PHONY: flat-timing flat-timing-eco flat-timing-fault targets targets-fault targets-fault-slvt targets-fault-ir
 
 # HASH RESERVE
 # Setup slack of the paths from the set hash's input registers to the tag
