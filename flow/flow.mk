@@ -232,6 +232,13 @@ runs/%_place.png: $(BUILD)/%/4_place.odb flow/scripts/layout_boxes.tcl flow/scri
 	ODB=$< BOXES=$(BUILD)/$*/boxes.txt $(OPENROAD) flow/scripts/layout_boxes.tcl > $(BUILD)/$*/boxes.log 2>&1
 	python3 flow/scripts/layout_picture.py $(BUILD)/$*/boxes.txt $@ 560
 
-pictures: runs/dce_slice_place.png runs/dce_top_place.png
+# A routed level from its GDS: M2 to M6, and the top's grid on M7 to M9.
+runs/%_route.png: $(BUILD)/%/7_final.gds flow/scripts/gds_picture.py
+	klayout -zz -r flow/scripts/gds_picture.py -rd gds=$< -rd png=$@ -rd layers="20 30 40 50 60" -rd width=560
+runs/dce_top_grid.png: $(BUILD)/dce_top/7_final.gds flow/scripts/gds_picture.py
+	klayout -zz -r flow/scripts/gds_picture.py -rd gds=$< -rd png=$@ -rd layers="70 80 90" -rd width=560
+
+pictures: runs/dce_slice_place.png runs/dce_top_place.png runs/dce_slice_route.png runs/dce_top_route.png \
+	runs/dce_top_grid.png
 
 .PHONY: slice-check-floorplan slice-check-floorplan-fault pictures
