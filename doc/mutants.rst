@@ -140,10 +140,12 @@ Top
    * - 19
      - ``dce_round_robin.sv:31``
      - The address generator's arbiter takes slice 3 to follow itself, not slices 1 and 2.
-     - Survives, and is not equivalent. Slice 3 is dealt later at times, which moves cycle counts and the split of
-       lookups between hits and merges, but every output word, read and register still meets the interface. Once
-       slice 0 to 2 run out of queue space, slice 3 gets the generator, so no rate or order that the interface
-       states changes. A test would need a timing rule for dealing that the interface does not give.
+     - Survives in sign-off's mutant run, and is not equivalent. Slice 3 is dealt later at times, which moves cycle
+       counts and the split of lookups between hits and merges, but every output word, read and register at the
+       top's ports still meets the interface. *Interface of guangxi-dce*, section Grant order, now states the
+       generator's grant order and offer timing, and the deal monitor of ``make bench`` (bound inside the address
+       generator) fails every run with this change. Sign-off's bench may not reach inside the design, so the
+       monitor is not part of its mutant run, and the count there stays 25 of 30.
    * - 24
      - ``dce_slice_line_port.sv:48``
      - In slice 2, a line macro is read at the replay address whenever the head sample reads that bank.
