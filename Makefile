@@ -9,11 +9,11 @@ help:
 
 -include tb/bench.mk
 -include eco/eco.mk
--include eco/physical.mk
 -include tb/own_sims.mk
 -include verif/murphi/model.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
+-include eco/physical.mk
 -include eco/top.mk
 -include flow/handoff.mk
 

@@ -224,6 +224,7 @@ slice-check-floorplan-fault: $(BUILD)/dce_slice/4_place.odb
 	  > $(BUILD)/dce_slice/checks/broken.txt
 	grep -q '^FAIL orientation' $(BUILD)/dce_slice/checks/broken.txt
 	grep -q '^FAIL pin_sides' $(BUILD)/dce_slice/checks/broken.txt
+	grep -q '^FAIL edge_band' $(BUILD)/dce_slice/checks/broken.txt
 	@echo "check_floorplan fails on the broken copy, as it must"
 
 # LAYOUT PICTURES

@@ -45,3 +45,69 @@ gcells) in the row of gcells along the south edge below line macro 0, where the 
 The band now blocks only the layers that run beside each edge (M2, M4 and M6 along the north and south edges, M1, M3
 and M5 along the east and west edges). The abstract's cover obstruction is the whole die on every layer either way,
 since the blockages reach all four edges, and global route then had no overflow.
+
+Slice
+-----
+
+Synthesis, placement and the clock tree repeat run 17 exactly (41,204 placed cells, WNS -1.55 ps placed, -0.31 ps
+and hold -3.76 ps after the tree with 218 hold buffers). With the test pins free, global route's ``repair_design``
+buffered the scan-enable and test-mode nets (58 nets, 116 buffers), and its incremental route completed this time,
+without run 17's fallback and its second sizing round: WNS -60.7 ps, TNS -3.03 ns, hold +1.2 ps, no overflow.
+
+Detailed route: passes 0 to 7 counted 21,259, 4,895, 3,872, 209, 13, 9, 9 and 0 violations (49 minutes).
+Extracted, setup read -123.2 ps and hold -0.8 ps.
+
+========================  ============  =========  ==========================================================
+Stage                     setup (ps)    hold (ps)  what the round did
+========================  ============  =========  ==========================================================
+routed, extracted         -123.2        -0.8       --
+ECO, first round          -13.0         +7.5       85 slew buffers, 132 hold buffers, 88 cells resized; new route
+                                                   passes 21,461 to 0 in 37 minutes
+ECO, second round         -1.5          +7.1       5 slew buffers, 32 hold buffers, 10 cells resized; new route
+                                                   passes 21,431 to 0 in 46 minutes
+========================  ============  =========  ==========================================================
+
+The worst paths after the first round ran from the look-up's third stage (``u_lookup.s3_valid_reg``,
+``s3_need``) into the fill head's tag and the miss queue's new line, the path that the specification names as the
+slice's hardest (the miss queue matches and allocates in one cycle).
+
+Top
+---
+
+The top's first try was stopped after its global route, since the new grid and the slice's tap master had come in the
+meantime; the run below starts again from the floorplan. Its clock tree read the slice's insertion from run 17's
+routed slice (250.4 ps), since run 18's slice was then still routing with the same placement and tree; run 18's own
+routed slice reads 249.1 ps. Placement, clock tree and global route were made on run 17's final slice views with run
+18's abstract, and the ECO on run 18's final views.
+
+- Placement: 29,484 cells (the relays add 313 in their region at the mouth), WNS -23.3 ps at the placement
+  estimate; ``check_floorplan`` passes its eight checks.
+- Clock tree, balanced to 250.4 ps: register median 434.0 ps before and 591.1 ps after 23 root delay buffers, block
+  pins 319.2, 223.0, 161.4 and 226.4 ps before and 358.5, 359.3, 330.9 and 362.8 ps after (one delay buffer moves a
+  pin by about 40 ps, so three pins stand 18 to 22 ps late of the 340.7 ps aimed at). WNS +0.5 ps, hold -22.4 ps
+  with 193 hold buffers (the repair stopped on ``RSZ-0064`` at scan inputs behind gated leaves).
+- Global route: no overflow, WNS -36.3 ps, TNS -0.56 ns, hold -0.12 ps.
+- Detailed route: passes 0 to 8 counted 12,581, 2,314, 1,827, 211, 68, 38, 38 and 30 violations (54 minutes). The
+  first attempt of this stage ran beside the slice's first ECO route, and the kernel stopped it for lack of memory
+  (the two routers held 18 and 20 GB of the machine's 47).
+- Extracted: setup -115.3 ps, hold -26.7 ps. First ECO round: 67 slew buffers, 185 hold buffers, 174 cells resized;
+  its new route left 30 violations; setup -15.7 ps, TNS -0.14 ns, hold +4.8 ps.
+- The second ECO round was passed through (``ECO_REPAIR=0``) to leave time for the sign-off runs, so the top's
+  figures are one round's.
+
+All 30 router violations are M5 spacing between signal wires and VSS at x = 10.488 to 10.556 um, beside the pins of
+the offset SRAMs 1 and 2, for example:
+
+::
+
+  srcs: net:u_offsets.g_bank\[2\].u_ram.read_data\[13\] net:VSS
+  bbox = (10.4880, 225.7490) - (10.5560, 225.7630) on Layer M5
+
+The new M7 pairs put a VSS strap over the offset SRAMs' pin edge, and the memory grid's M4 to M7 stacks there leave
+their M5 pads beside the pins' escapes. Run 17's M7 straps, at another offset, left that edge free. The grid's
+offset, or the memory grid's joins near the pin edge, is the next change.
+
+The worst setup paths after the ECO run from slice 3's ``fill_ready`` into the fill relay's 132 data registers
+(-15.7 ps): a two-entry relay loads its output register on the ready from its consumer, and at the mouth that ready
+crosses the whole channel back from slice 3. The relay belongs at slice 3's end of the channel, where the long paths
+are the relay's input registers' and its registered ready's.

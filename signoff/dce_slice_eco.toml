@@ -13,8 +13,6 @@ gds = "build/dce_slice_eco/7_final.gds"
 [frozen]
 start = "build/dce_slice/7_final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells give way to the ECO's new gates and are inserted again around them"
 
 [[mode]]
 name = "func"

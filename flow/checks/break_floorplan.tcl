@@ -32,5 +32,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The edge band's strips along the north edge are taken away, where a level
+# has a band.
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box yMax] == [$die yMax] && [$box getDY] < [$box getDX] && [$box getDY] <= [$block getDbUnitsPerMicron]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "broken: $removed edge band strips taken off the north edge"
+
 file mkdir [file dirname $::env(BROKEN)]
 write_db $::env(BROKEN)

@@ -124,11 +124,19 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # NOTCH
-# The notch is the union of the routing obstructions at the level; the flow
-# puts them nowhere else.
+# The notch is the union of the routing obstructions at the level, but for
+# the strips of at most 1 um along the die's edges, which are the slice's edge
+# band.
+set band_strips {}
 set notch ""
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
+  set on_edge [expr {[$box xMin] == [$die xMin] || [$box yMin] == [$die yMin] || \
+    [$box xMax] == [$die xMax] || [$box yMax] == [$die yMax]}]
+  if {$on_edge && min([$box getDX], [$box getDY]) <= $dbu} {
+    lappend band_strips $obstruction
+    continue
+  }
   if {$notch eq ""} {
     set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
@@ -260,6 +268,30 @@ check notch {
 }
 
 # PIN SIDES
+check edge_band {
+  if {[llength $band_strips] == 0} {
+    puts [format "%-4s %-20s %s" N/A edge_band "no edge band at this level"]
+  } else {
+    set edges {}
+    foreach strip $band_strips {
+      set box [$strip getBBox]
+      set layer [$box getTechLayer]
+      foreach {edge touches} [list west [expr {[$box xMin] == [$die xMin] && [$box getDX] < [$box getDY]}] \
+          east [expr {[$box xMax] == [$die xMax] && [$box getDX] < [$box getDY]}] \
+          south [expr {[$box yMin] == [$die yMin] && [$box getDY] < [$box getDX]}] \
+          north [expr {[$box yMax] == [$die yMax] && [$box getDY] < [$box getDX]}]] {
+        if {$touches} {
+          dict lappend edges $edge [$layer getName]
+        }
+      }
+    }
+    set detail [join [lmap edge {west east south north} {
+      string cat $edge " " [expr {[dict exists $edges $edge] ? [join [lsort -unique [dict get $edges $edge]] ,] : "none"}]
+    }] "; "]
+    verdict edge_band [expr {[dict size $edges] == 4}] $detail
+  }
+}
+
 check pin_sides {
   set wrong {}
   set counts {}
