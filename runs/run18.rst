@@ -111,3 +111,34 @@ The worst setup paths after the ECO run from slice 3's ``fill_ready`` into the f
 (-15.7 ps): a two-entry relay loads its output register on the ready from its consumer, and at the mouth that ready
 crosses the whole channel back from slice 3. The relay belongs at slice 3's end of the channel, where the long paths
 are the relay's input registers' and its registered ready's.
+
+Late change by ECO
+------------------
+
+The ECO of the late change ran on run 18's final slice (``make slice-eco slice-eco-views``, then ``make top-eco``).
+``eco/cone_patch.py`` compared the frozen and the patched synthesis netlists endpoint by endpoint:
+
+::
+
+  endpoints: 6208 compared, 88 changed (24 shown so by simulation)
+  database: 6118 of 6118 unchanged endpoints equal the frozen netlist
+  rectification: 12 XOR gates at 12 nets, 0 endpoints left
+  patched database: 6190 of 6190 endpoints proven equal to the new netlist
+
+The 88 changed endpoints are the 12 tag-macro read address bits, 12 ``s2_set`` registers and 64 of the miss queue's
+``line_equal`` registers. Each of the 12 hash nets of ``set[5:3]`` in the four banks keeps its loads and is driven
+again by one XOR of its old value with its cg bit: six of the XORs are the spares beside the hash (four XOR2x1 and two
+XNOR2x1 rewired in place), six are new XOR2x2 cells. No cell was removed, resized or moved. The route of the 30 nets
+with changed pins and of 196 neighbours left 0 violations in 34 minutes. The changed paths read +29.0 ps of setup at
+SS extracted (the frozen slice kept 295.9 ps on them, against the 80 ps reserve), and +169.3 and +43.5 ps of hold at
+SS and FF.
+
+Sign-off's frozen check on the ECO database (``signoff run signoff/dce_slice_eco.toml --only frozen``, excerpt in
+``runs/eco18_frozen.txt``) passes: outline, pins, pin order and placement show 0 changes, with 6 cells added, 0
+removed, 0 resized, 0 moved and 357 nets rerouted by its count. The configuration's first ``except`` entry for fill
+cells matched no change, and failed the first run as an unused exception, so it is gone.
+
+The ECO slice's abstract is byte for byte the frozen one, so the top on the ECO slice is the frozen top's database
+and routes with the ECO slice's views and GDS (``build/eco/levels/dce_top``).
+
+Not run in this pass: the ECO top's whole sign-off run, flat timing of the ECO levels and ``make handoff``.

@@ -8,11 +8,12 @@ synth = "build/dce_top_eco/1_synth.v"
 odb = "build/dce_top_eco/7_final.odb"
 gds = "build/dce_top_eco/7_final.gds"
 
-# FROZEN TOP
-# The four slices are replaced and the top is timed again, so only its boundary is held.
-[frozen]
-start = "build/dce_top/7_final.odb"
-keep = ["outline", "pins", "pin_order"]
+# TOP ON THE ECO SLICE
+# The ECO leaves the slice's abstract unchanged, so the top's database is the
+# frozen top's final database itself, timed again with the ECO slice's views,
+# and its GDS takes in the ECO slice's. It has no [frozen] table, since no
+# top-level change was made; a top fix would be an ECO script of its own with
+# one.
 
 [[mode]]
 name = "func"
