@@ -56,6 +56,16 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 17     dce_top     global rte   -21.7       -0.12      -24.3      0         not run   --       --      `run17.rst`
 17     dce_top     detail rte   --          --         --         0         0 (c)     --       --      `run17.rst`
 17     dce_top     sign-off     -72.5       -4.03      -3.9       0         46        32,011   4,918   `run17.rst`
+18     dce_slice   placement    -1.55       -0.002     not run    not run   not run   41,204   --      `run18.rst`
+18     dce_slice   global rte   --          --         --         5 (f)     not run   --       --      `run18.rst`
+18     dce_slice   global rte   -60.7       -3.03      +1.2       0         not run   --       --      `run18.rst`
+18     dce_slice   detail rte   -123.2      --         -0.8       0         0         --       --      `run18.rst`
+18     dce_slice   sign-off     -1.5        -0.003     +7.1       0         0         46,286   6,099   `run18.rst` (g)
+18     dce_top     placement    -23.3       -0.33      not run    not run   not run   29,484   --      `run18.rst`
+18     dce_top     clock tree   +0.5        0.0        -22.4      not run   not run   --       --      `run18.rst`
+18     dce_top     global rte   -36.3       -0.56      -0.1       0         not run   --       --      `run18.rst`
+18     dce_top     detail rte   -115.3      --         -26.7      0         30        --       --      `run18.rst`
+18     dce_top     sign-off     -15.7       -0.33      -2.7 (h)   0         30        32,511   5,085   `run18.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -70,10 +80,16 @@ count shown), DRC (14,139 markers) and LVS; the second row is the ECO with the d
 
 (e) on the slice's placed views, whose clock port carried the whole unbuffered clock net (919 fF); not kept.
 
+(f) the first edge band, on every layer, left the gcells along the south edge no vertical capacity; not kept.
+
+(g) after two ECO rounds (-13.0 ps after the first).
+
+(h) in the shift mode; the functional mode meets hold at every corner.
+
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own
 abstract from runs 3 and 6. Runs 6 and 7 are the first with the fan-out bound of 32 and repeaters every 150 um.
 
-The pictures are runs 12 and 16; the placements of runs 13 and 17 give the same cell counts (41,204 and 27,871) and the same pictures. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
+``dce_slice_route.png``, ``dce_top_route.png`` (M2 to M6) and ``dce_top_grid.png`` (M7 to M9) are run 18's final GDS. The placement pictures are runs 12 and 16; the placements of runs 13 and 17 give the same cell counts (41,204 and 27,871) and the same pictures. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
 above the channel mouths, standard-cell density in grey. ``dce_top_place.png``: the spine with its eight SRAMs on the
 west, the four slices, the notch in orange, and the channel repeaters to slice 3 in three clusters.
