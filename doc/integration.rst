@@ -20,6 +20,19 @@ Port            What to supply
 ``test_mode``   0 in functional use, 1 in test
 ==============  =========================================================================================
 
+The block's clock trees start at its ``clk`` and ``ring_clk`` pins. The mean arrival at the port registers, which
+the port budgets below count from, is as follows (run 18, extracted, on the SRAMs' typical-only views, so estimates):
+
+==============  ==========  ==========  ==========
+Clock           SS          TT          FF
+==============  ==========  ==========  ==========
+``clk``         548.4 ps    393.4 ps    305.9 ps
+``ring_clk``    175.3 ps    121.0 ps    90.9 ps
+==============  ==========  ==========  ==========
+
+Inside the block each slice's clock pin is reached about 250 ps (the slice's own insertion at SS) ahead of the top's
+registers, so that the slices' registers and the top's are clocked together.
+
 - Every flop is reset synchronously behind a two-stage synchronizer, so a reset has effect only while its clock runs.
   Hold each reset low for at least five cycles of its own clock, with that clock running.
 - ``rst_n`` is also the reset of the AXI slave port that serves the engine, the load sequencer's port and the partial
