@@ -29,6 +29,42 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$c
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$top.lef
 
+  # NOTCH
+  # The cover obstruction spans the bounding box, which at an L-shaped level
+  # would close the notch that the chip needs for its own block. Each cover
+  # rectangle is split into the two arms of the L. The notch is the union of
+  # the level's routing obstructions but for the edge band's strips.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set notch_x [$die xMax]
+  set notch_y [$die yMax]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {min([$box getDX], [$box getDY]) > $dbu} {
+      set notch_x [expr {min($notch_x, [$box xMin])}]
+      set notch_y [expr {min($notch_y, [$box yMin])}]
+    }
+  }
+  if {$notch_x < [$die xMax] && $notch_y < [$die yMax]} {
+    set width [format %g [expr {[$die xMax] / double($dbu)}]]
+    set height [format %g [expr {[$die yMax] / double($dbu)}]]
+    set arm_x [format %g [expr {$notch_x / double($dbu)}]]
+    set arm_y [format %g [expr {$notch_y / double($dbu)}]]
+    set channel [open $build/$top.lef]
+    set text [read $channel]
+    close $channel
+    set cover "RECT  0 0 $width $height ;"
+    if {[string first $cover $text] < 0} {
+      error "views: no cover obstruction \"$cover\" in $build/$top.lef"
+    }
+    set text [string map [list $cover "RECT  0 0 $width $arm_y ;\n     RECT  0 $arm_y $arm_x $height ;"] $text]
+    set channel [open $build/$top.lef w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "views: cover obstructions split around the notch at x >= $arm_x, y >= $arm_y um"
+  }
+
   # CLOCK INSERTION
   # The mean arrival at the registers after the clock pin, with no driving
   # cell, is what the top's tree must allow for ahead of its own registers.
