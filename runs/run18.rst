@@ -141,4 +141,59 @@ cells matched no change, and failed the first run as an unused exception, so it 
 The ECO slice's abstract is byte for byte the frozen one, so the top on the ECO slice is the frozen top's database
 and routes with the ECO slice's views and GDS (``build/eco/levels/dce_top``).
 
-Not run in this pass: the ECO top's whole sign-off run, flat timing of the ECO levels and ``make handoff``.
+Whole sign-off runs of the ECO levels: the ECO slice reads setup -0.8 ps on 2 endpoints and the same 11 slew pins
+as the frozen slice, on paths and nets that the ECO does not touch; its run still carried the fill cells' unused
+exception and failed ``frozen`` for it (the later ``--only frozen`` run passes). The ECO top, timed with the ECO
+slice's views, reads the frozen top's figures (setup -15.7 ps on 70 endpoints, the same hold, slew, clock and
+routing misses). It was run beside the ECO slice's run, so its power, IR and levels checks found no slice report
+(``macro.report: there is no file build/signoff/dce_slice_eco/report.json``) and did not run; ``make signoff`` runs
+them in turn.
+
+``make handoff`` gathered all 44 views of both designs and levels. The top's first LEF abstract covered the notch
+with its cover obstruction (the bounding box on every layer); ``views.tcl`` now splits that rectangle into the two
+arms of the L.
+
+Sign-off summary
+----------------
+
+=================  ========================================================================================
+Configuration      Verdict and what is open
+=================  ========================================================================================
+``dce_slice``      ``SIGNOFF OPEN``, 27 passed; open: slack (-1.5 ps), electrical (11 slew pins)
+``dce_top``        every miss on a pending row (slack, electrical, clocks, routing, mutants, levels) but the
+                   rows that nothing failed under any more (IR, LVS wells, LEF, RTL comparison, fan-out), since
+                   removed; DRC passes on 370 windows; the record was renewed for the new design
+``dce_slice_eco``  setup -0.8 ps and 11 slew pins as the frozen slice; frozen passes in its own run
+``dce_top_eco``    the frozen top's misses; power, IR and levels not run (no slice report yet)
+=================  ========================================================================================
+
+Own checks: ``make SCAN_NETLIST=7_final.v scan-shift`` passes at both levels (slice chains 2,498 and 2,497, top 11
+chains), ``make reset-x`` passes at both levels, ``make hash-slack`` passes (295.9 ps over 192 paths), ``make
+targets`` passes everything (SLVT 13.6% slice, 10.1% top; IR shares VDD 0.589%/1.502%, VSS 0.563%/1.575%; flat
+sums 2.09% and 2.14% against 3.0%; floorplan checks at both levels). ``make flat-timing`` fails as the table of
+slack shows:
+
+=========  ==================================================  =============================================
+Mode       setup                                               hold
+=========  ==================================================  =============================================
+func SS    -21.2 ps, 52 endpoints, TNS -0.29 ns (run 17:       met
+           -139.0 ps, 410 endpoints)
+func FF    --                                                  +4.8 ps (run 17: -0.7 ps)
+shift SS   +376.7 ps                                           -2.7 ps, 1 endpoint (``u_core_reset.stage1_reg``)
+shift FF   --                                                  -3.2 ps, 1 endpoint
+=========  ==================================================  =============================================
+
+Slices 0 to 2 keep every port budget. Slice 3's weights, misses, partial sums and control now keep theirs (run 17:
+51 to 115 ps over); its requests use 676 ps in and 652 ps out against 562 ps, its fill_ready 637 ps and its fills
+609 ps of 609 ps. All of these run between slice 3 and the relays at the channel's mouth.
+
+Next pass
+---------
+
+- The slice 3 relays at slice 3's end of the channel, so that the channel is crossed by the relays' input registers'
+  data and their registered ready.
+- The top grid's M7 offset clear of the offset SRAMs' pin edge (30 M5 violations).
+- A third ECO round on the slice (-1.5 ps, 11 slew pins) and a second on the top.
+- Hold into the core reset synchronizer's first stage in the shift mode, and the port register and clock slew misses
+  of the top's tree.
+

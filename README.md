@@ -22,8 +22,10 @@ passed and two small misses: setup -1.5 ps on 3 endpoints and 11 pins up to 16 p
 passes DRC (on the deck's sampled windows), LVS, IR drop, the LEF check and the RTL comparison; it misses setup by
 15.7 ps (67 endpoints), hold in the shift mode by 2.7 ps at the core reset's synchronizer, port skew at one register,
 clock slew at TT, 21 slew pins, and 30 router violations beside two SRAMs. Flat timing across both levels reads
--21.2 ps, into slice 3's request port. Every miss stands in `signoff/pending`. The late change is built as an ECO on
-the frozen slice (`eco/`), whose function checks pass; its whole sign-off runs have not been made.
+-21.2 ps, into slice 3's request port. Every miss stands in `signoff/pending`. The late change is made as an ECO on
+the frozen slice (`eco/`): 6 cells added and 6 spares rewired, none removed, resized or moved; sign-off's frozen check
+finds outline, pins, pin order and placement unchanged. The ECO slice and the top on it carry the frozen levels'
+misses and add none. `make handoff` builds every view of both designs. No release has been made.
 
 ## Targets and measured figures
 
@@ -58,6 +60,10 @@ each stage's commit).
 | slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 18 |
 | top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 18 |
 | slice power at TT | -- | 74.3 mW, 59.6 mW of it SRAM estimates | sign-off run 18 |
+| engine power at TT | -- | 360.4 mW, 344.0 mW of it the SRAMs and the four slices (estimates) | sign-off run 18 |
+| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 357 nets rerouted | `signoff run signoff/dce_slice_eco.toml --only frozen`, run 18 |
+| ECO slice setup at SS | 0 ps | -0.8 ps, 2 endpoints (the frozen slice's miss; the changed paths keep +29.0 ps) | sign-off run 18 |
+| ECO top setup at SS | 0 ps | -15.7 ps, 70 endpoints (the frozen top's misses) | sign-off run 18 |
 
 ## Using the repository
 
@@ -106,8 +112,9 @@ Each is a row of `signoff/pending` with its figure; run 18 is recorded in `runs/
 - Top: the second ECO round was passed through in run 18 for time.
 - Mutants: the top's draw catches 25 of 30 against 26; mutant 19 is caught by `make bench`'s deal monitor, which the
   sign-off's mutant run cannot include (*Mutant survivors*).
-- The late change: the ECO database exists with its frozen comparison; the ECO levels' whole sign-off runs, flat
-  timing of the ECO levels and the hand-off views have not been run. No release has been made.
+- The late change: the ECO database, its frozen comparison, the ECO levels' sign-off runs and the hand-off views
+  exist. The ECO top's run was made beside the ECO slice's, so its power, IR and levels checks found no slice report
+  and did not run. No release has been made, and no `make signoff` from a clean checkout has been run.
 - Cell counts are 1.6 to 2.1 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
 - The project's own checks in run 18: the scan shift passes on both final netlists (slice chains of 2,498 and 2,497
