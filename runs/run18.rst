@@ -187,6 +187,11 @@ Slices 0 to 2 keep every port budget. Slice 3's weights, misses, partial sums an
 51 to 115 ps over); its requests use 676 ps in and 652 ps out against 562 ps, its fill_ready 637 ps and its fills
 609 ps of 609 ps. All of these run between slice 3 and the relays at the channel's mouth.
 
+``make flat-timing-eco`` on the ECO levels' sign-off netlists and parasitics, the ECO slice in all four places:
+setup -20.8 ps at SS (52 endpoints, into slice 3's request port), hold met at FF in the func mode, -2.7 ps (SS) and
+-3.2 ps (FF) in the shift mode, the same endpoints as the frozen design's; slice 3's budgets read as above within
+1 ps.
+
 Next pass
 ---------
 

@@ -54,6 +54,7 @@ each stage's commit).
 | top IR drop | 2.3% a rail | VDD 1.50% (10.5 mV), VSS 1.58% (11.0 mV), each slice at its own 74.3 mW | sign-off run 18 |
 | top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 97.3 ps at one register (SS); slew 134.8 ps on 63 pins (TT) | sign-off run 18 |
 | flat timing, both levels | 0 ps | setup -21.2 ps at SS (52 endpoints), hold +4.8 ps at FF in func, -2.7 ps and -3.2 ps in shift | `make flat-timing`, run 18 |
+| flat timing, ECO levels | 0 ps | setup -20.8 ps at SS (52 endpoints), hold met in func, -2.7 ps and -3.2 ps in shift | `make flat-timing-eco`, run 18 |
 | slice port budgets | met in flat timing | slices 0 to 2 within every budget; slice 3's requests (676 and 652 ps of 562) and fill_ready (637 of 562) over | `make flat-timing`, run 18 |
 | cells, slice | about 26,000 | 41,204 placed, 46,286 at sign-off (`COLUMNS` = 2) | run 18 |
 | cells, top's own logic | about 14,000 | 29,484 placed (1,161 channel repeaters, 313 relay cells) | run 18 |
