@@ -15,6 +15,15 @@ dce_slice,setup_slack_ns,-0.009486
 dce_slice,synth_cells,39794
 dce_slice,timed_endpoints,22290
 dce_slice,wire_length_um,396403
+dce_slice_eco,cell_area_um2,6099.69
+dce_slice_eco,core_area_um2,22200.4
+dce_slice_eco,die_area_um2,23517.5
+dce_slice_eco,hold_slack_ns,0.007374
+dce_slice_eco,period_ns,0.937
+dce_slice_eco,power_mw,74.354
+dce_slice_eco,setup_slack_ns,-0.000837
+dce_slice_eco,synth_cells,39861
+dce_slice_eco,timed_endpoints,22290
 dce_top,bench_fills_per_sample,0.571
 dce_top,bench_pixel_cycles,9
 dce_top,bench_sample_cycles,4
