@@ -41,3 +41,12 @@ dce_top,setup_slack_ns,-0.015727
 dce_top,synth_cells,25362
 dce_top,timed_endpoints,26680
 dce_top,wire_length_um,575429
+dce_top_eco,cell_area_um2,5084.85
+dce_top_eco,core_area_um2,174469
+dce_top_eco,die_area_um2,178098
+dce_top_eco,hold_slack_ns,-0.003118
+dce_top_eco,period_ns,0.937
+dce_top_eco,power_mw,360.794
+dce_top_eco,setup_slack_ns,-0.015727
+dce_top_eco,synth_cells,25362
+dce_top_eco,timed_endpoints,26680
