@@ -238,7 +238,7 @@ given under Grant order, so a slice waiting on misses does not hold up the other
 cycles on hits, so the engine produces one output pixel every 9 cycles for each channel group.
 
 Slice 3's request and fill buses pass one register stage more than those of slices 0 to 2. The stage is a two-entry
-register slice in the top at the mouth of slice 3's channel, and the address generator and the AXI master see its
+register slice in the top beside slice 3's pins, and the address generator and the AXI master see its
 ready for slice 3. Its ready on the request bus is low in the cycle after every transfer and in every cycle in which
 it holds two samples, and its ready on the fill bus is low in every cycle in which it holds two lines. A sample or line
 that the stage takes in cycle ``a`` is offered at slice 3's port from cycle ``a + 1``, or from cycle ``d + 1`` if the

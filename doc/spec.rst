@@ -137,7 +137,7 @@ AXI read master
   a register) and go to all slices on one fill bus with a valid and a ``fill_ready`` for each slice.
 
 Slice 3 relays
-  Two two-entry register slices (``dce_skid_buffer``) at the mouth of slice 3's channel, ``u_slice3_request_relay`` on
+  Two two-entry register slices (``dce_skid_buffer``) beside slice 3's pins, ``u_slice3_request_relay`` on
   its request bus and ``u_slice3_fill_relay`` on its fill bus, which keeps its own copy of the entry and line. The
   address generator and the AXI master see the relays' ready in place of slice 3's. Each relay keeps the order of its
   bus, and nothing is dropped or repeated under backpressure. The fill relay can take a line every cycle. The request
@@ -335,8 +335,10 @@ Slice 3's channel route carries 391 nets (46 request, 137 weight, 25 line reques
 control, 6 test and the reset). No one layer holds them in a 12 um channel. Between slices 1 and 2 they use M2, M4 and
 M6 (333, 250 and 187 tracks), and between slices 2 and 3 they use M3, M5 and M7 (333, 250 and 187 tracks), less the
 power straps. The weight data has no register in the top, so this route sits on the weight path of slice 3, which is
-why its copy stands at the channel mouth. The request and fill buses are registered again at the mouth by the slice 3
-relays, so their paths through the channels start there.
+why its copy stands at the channel mouth. The request and fill buses are registered again by the slice 3 relays,
+which stand in the channel between slices 2 and 3 beside slice 3's request and fill pins. Their paths through the
+channels end at the relays' input registers, and slice 3's ``fill_ready`` reaches the fill relay's data enables
+without crossing the channel.
 
 Pins:
 
@@ -509,7 +511,7 @@ runs"). The top's share used at slice 3's inputs was 717 ps for requests and 750
 and 609 ps, and the worst path took 915 ps from the top's ``fill_data[125]`` register to slice 3's fill port register.
 About 118 ps of that path is slice 3's early clock, which the clock tree is to remove, but requests and fills are
 estimated to stay 20 to 40 ps over. Slice 3's request and fill buses therefore pass the slice 3 relays (section "Top
-units") at the mouth of its channel. Throughput and the ordering rules are unchanged, and slice 3's requests and
+units") beside its pins. Throughput and the ordering rules are unchanged, and slice 3's requests and
 fills reach its ports one cycle later. Every testbench run passes, and the workload run still gives 9.000 cycles a
 pixel and 4.000 a sample.
 

@@ -32,10 +32,8 @@ $(ECO_SLICE_DIR)/6_eco.odb: $(ECO_BASE_DIR)/7_final.odb $(ECO_SLICE_DIR)/eco_pat
 	$(ECO_SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" ECO_BASE=$(ECO_BASE_DIR) ECO_PATCH=$(ECO_SLICE_DIR)/eco_patch.tcl \
 		ECO_LOG=$(ECO_SLICE_DIR)/6_eco.log $(OPENROAD) eco/slice_eco.tcl > $(ECO_SLICE_DIR)/6_eco.log 2>&1 || (tail -n 20 $(ECO_SLICE_DIR)/6_eco.log; exit 1)
 
-# final.tcl reads the last timing-ECO round's database, and this ECO has one.
 $(ECO_SLICE_DIR)/7_final.odb: $(ECO_SLICE_DIR)/6_eco.odb flow/scripts/final.tcl
-	cp $(ECO_SLICE_DIR)/6_eco.odb $(ECO_SLICE_DIR)/6_eco2.odb
-	$(ECO_SLICE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(ECO_SLICE_DIR)/7_final.log 2>&1 \
+	$(ECO_SLICE_ENV) FINAL_INPUT=6_eco $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(ECO_SLICE_DIR)/7_final.log 2>&1 \
 		|| (tail -n 20 $(ECO_SLICE_DIR)/7_final.log; exit 1)
 
 # GDS

@@ -84,6 +84,11 @@ klayout -zz -r $(FLOW_SCRIPTS)/gds_wire_ends.py -rd gds=$@ >> $(GDS_DIR)/7_gds.l
 	|| (tail -n 20 $(GDS_DIR)/7_gds.log; exit 1)
 endef
 
+# The third round repairs to margins, because run 18's second round reached
+# +0.3 ps before its route and -1.5 ps after it, and its slews grew by up to
+# 16 ps in the same route.
+ECO_MARGINS := ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10
+
 define backend_rules
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/4_place.odb FORCE
 	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
@@ -109,7 +114,7 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/stamps/eco
 	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1)
 
-# A second round of the same ECO on the first's result: run 17's slice kept
+# Later rounds of the same ECO, each on the one before: run 17's slice kept
 # -9.5 ps after one round, since the new route moves the wires that the
 # repair was judged on.
 $(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/6_eco.odb FORCE
@@ -118,7 +123,13 @@ $(BUILD)/$(1)/6_eco2.odb: $(BUILD)/$(1)/stamps/eco2
 	$(3) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl \
 		> $(BUILD)/$(1)/6_eco2.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_eco2.log; exit 1)
 
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_eco2.odb FORCE
+$(BUILD)/$(1)/stamps/eco3: $(BUILD)/$(1)/6_eco2.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/eco.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/6_eco3.odb: $(BUILD)/$(1)/stamps/eco3
+	$(3) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco2 ECO_OUTPUT=6_eco3 $(ECO_MARGINS) $(OPENROAD) \
+		$(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco3.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_eco3.log; exit 1)
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_eco3.odb FORCE
 	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/final.tcl)
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
 	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
@@ -135,7 +146,7 @@ $(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $(FLOW_SCRIPTS)/gds_wire_en
 $(2)-cts: $(BUILD)/$(1)/5_cts.odb
 $(2)-grt: $(BUILD)/$(1)/6_grt.odb
 $(2)-route: $(BUILD)/$(1)/6_route.odb
-$(2)-eco: $(BUILD)/$(1)/6_eco2.odb
+$(2)-eco: $(BUILD)/$(1)/6_eco3.odb
 $(2)-final: $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.gds
 .PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
 endef

@@ -67,15 +67,18 @@ set south_pin_layers {M5 M7}
 # bumps stand 50 um apart and the nearest bump of the other rail 35 um away.
 set bump_pitch 50.0
 set bump_size 16.0
-# The M7 straps stand in VDD and VSS pairs, and a pair is centred on each
+# The M7 straps stand in VDD and VSS pairs, and a pair stands near each
 # slice's vertical centre line (x = 135.270 and 321.462 um, 36 pitches apart),
 # because sign-off draws a slice's current from the middle of each of its M6
-# straps, 1.32 ohm/um of M6 from the nearest strap of the net. M8 is at the
+# straps, 1.32 ohm/um of M6 from the nearest strap of the net. The pairs sit
+# 0.768 um (12 M7 tracks) east of those lines: centred on them, a VSS strap
+# stood over the west edge of the offset memories, and its stack's M5 pad
+# lay beside their pins' escapes (30 M5 spacing misses in run 18). M8 is at the
 # kit's maximum width, and M8 and M9 keep the 1.0 um spacing of wide metal.
 set m7_strap_width 0.544
 set m7_strap_pitch 5.172            ;# a pair, so a 8.93 um bank is crossed by both nets
 set m7_strap_spacing 0.136
-set m7_strap_offset 3.470           ;# centre of the pair's VSS strap from the core's edge
+set m7_strap_offset 4.238           ;# centre of the pair's VSS strap from the core's edge
 set m8_strap_width 2.0
 set m8_strap_pitch 6.0
 set m9_strap_width 2.6
@@ -108,9 +111,22 @@ set delay_tolerance 10              ;# ps
 # (20 sinks, 50 um) run 17 had leaf buffers at 33 to 35 loads after repair and
 # 143 ps of clock slew at TT on one wide leaf.
 set cts_args {-sink_clustering_size 16 -sink_clustering_max_diameter 30}
+# Registers farther than 40 um from their leaf move to a nearer leaf of the
+# same tree, up to 24 registers a leaf, and clock wires over 60 um get a
+# buffer: the default 150 um left 36 register clock pins over 70 ps of slew at
+# SS after the tree in run 18, 60 um left 9, worst 75 ps.
+set sink_reassign_distance 40.0     ;# um
+set max_leaf_registers 24
+set clock_wire_length 60            ;# um
 set branch_east_of 48.0             ;# um, the spine's east edge
 set setup_margin 0
 set hold_margin 8                   ;# ps, run 17 kept 5 ps and read -0.7 ps at FF after the ECO route
+# The ECO's repair aims past zero, since its own full detailed route moves
+# wires: run 18's slice reached +0.3 ps before its second round's route and
+# -1.5 ps after it, with slews up to 16 ps over after repair had cleared them.
+set eco_setup_margin 10             ;# ps
+set eco_slew_margin 10              ;# percent
+set shift_reset_hold 1              ;# the flow takes the shift mode's hold check on the reset ports
 
 # SCAN
 set scan_chains {{8 clk} {9 clk} {10 ring_clk}} ;# chain index on scan_in/scan_out, clock

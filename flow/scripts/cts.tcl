@@ -180,7 +180,110 @@ foreach iterm $root_clock_pins {
   incr index
 }
 
-repair_clock_nets
+# The branch of the far registers is fed from the port as the blocks are, so
+# that its subtree can be delayed to the registers' median below. Hung on the
+# register tree, run 19's first tree reached the branch through seven wire
+# buffers and clocked slice 3's relays 136 ps after the median.
+set branch_buffer [$block findInst clkbuf_branch]
+if {$branch_buffer ne "NULL"} {
+  set old_net [[$branch_buffer findITerm A] getNet]
+  [$branch_buffer findITerm A] disconnect
+  # The buffers that fed only the branch are taken off.
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [$old_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
+  set port_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+  set driver [odb::dbInst_create $block $macro_buffer clkbuf_feed_branch]
+  $driver setLocation [$port_box xMax] [$port_box yMin]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $clock_net
+  set feed [odb::dbNet_create $block clknet_feed_branch]
+  $feed setSigType CLOCK
+  [$driver findITerm Y] connect $feed
+  [$branch_buffer findITerm A] connect $feed
+  puts "clkbuf_branch fed from the clock port"
+}
+
+# SINKS FAR FROM THEIR LEAF
+# In the top's narrow west column the tree builder gave some leaves a
+# register 90 to 180 um away, behind a wire buffer, which clocked that
+# register 97 ps after the mean (port skew) or with 135 ps of slew (run 18).
+# A register farther than sink_reassign_distance from its leaf buffer moves
+# to the nearest leaf of the same tree (the same clock gate, or none), whose
+# arrival the builder has balanced with its own.
+proc register_clock_pin {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master] || [string match DFF* $master])}
+}
+if {[info exists sink_reassign_distance]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$sink_reassign_distance * $dbu}]
+  set leaves {}
+  set load_count {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+        ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers [llength [lsearch -all [lmap iterm [$net getITerms] {register_clock_pin $iterm}] 1]]
+    if {$registers > 0} {
+      lassign [$driver getAvgXY] found x y
+      dict lappend leaves [buffered_from $net] [list $net $x $y]
+      dict set load_count [$net getName] $registers
+    }
+  }
+  set moved 0
+  dict for {root candidates} $leaves {
+    foreach leaf $candidates {
+      lassign $leaf net x y
+      foreach iterm [$net getITerms] {
+        if {![register_clock_pin $iterm]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance <= $limit} {
+          continue
+        }
+        set best ""
+        set best_distance [expr {$distance / 2}]
+        foreach other $candidates {
+          lassign $other other_net other_x other_y
+          set other_distance [expr {abs($pin_x - $other_x) + abs($pin_y - $other_y)}]
+          if {$other_net ne $net && $other_distance < $best_distance &&
+              [dict get $load_count [$other_net getName]] < $max_leaf_registers} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best ne ""} {
+          $iterm disconnect
+          $iterm connect $best
+          dict incr load_count [$best getName]
+          dict incr load_count [$net getName] -1
+          incr moved
+        }
+      }
+    }
+  }
+  puts "registers moved to a nearer leaf: $moved"
+}
+
+# Long clock wires get buffers (clock_wire_length, um, where a level sets it).
+if {[info exists clock_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_wire_length
+} else {
+  repair_clock_nets
+}
 detailed_placement
 log_step macro_clocks
 
@@ -377,6 +480,43 @@ if {[llength $root_clock_pins] > 0} {
     while {[get_property $pin arrival_max_rise] < $median - $block_insertion_delay - $delay_tolerance && $delay_index < 40} {
       set loads [list [delay_before $loads [$feed getLocation] clkdelay_block]]
     }
+  }
+
+  # The far registers' branch is delayed until its registers' median is
+  # within the tolerance of the median of all registers.
+  if {$branch_buffer ne "NULL"} {
+    set branch_pins {}
+    set nets [list [[$branch_buffer findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUFx* $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        } elseif {[register_clock_pin $iterm]} {
+          lappend branch_pins [get_pins "[$inst getName]/CLK"]
+        }
+      }
+    }
+    proc pin_median {pins} {
+      return [median [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    }
+    set start [pin_median $branch_pins]
+    set loads [list [$branch_buffer findITerm A]]
+    set count 0
+    while {[pin_median $branch_pins] < [register_median] - $delay_tolerance && $count < 20} {
+      set loads [list [delay_before $loads [$branch_buffer getLocation] clkdelay_branch]]
+      incr count
+    }
+    puts [format "branch: %d registers, median %.1f ps before and %.1f ps after %d delay buffers" \
+      [llength $branch_pins] $start [pin_median $branch_pins] $count]
   }
   puts [format "after balance: register median %.1f ps, block pins %s ps, %d delay buffers" \
     [register_median] [lmap a [block_arrivals] {format %.1f $a}] $delay_index]

@@ -144,13 +144,29 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0))
     foreach tie [list TIELOx1_ASAP7_75t_$primary/L TIEHIx1_ASAP7_75t_$primary/H] {
       repair_tie_fanout -separation 0.5 $tie
     }
+    # A round can repair to margins (ECO_SETUP_MARGIN in ps, ECO_SLEW_MARGIN
+    # in percent, or the level's eco_setup_margin and eco_slew_margin), so
+    # that its own new route does not undo it.
+    if {![info exists eco_setup_margin]} {
+      set eco_setup_margin $setup_margin
+    }
+    if {![info exists eco_slew_margin]} {
+      set eco_slew_margin 0
+    }
+    if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+      set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+    }
+    if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+      set eco_slew_margin $::env(ECO_SLEW_MARGIN)
+    }
+    puts "eco: repair to setup margin $eco_setup_margin ps, slew margin $eco_slew_margin%"
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     # Setup is mended by sizing and Vt alone: rebuffering builds its trees from
     # global routes, which a routed database read afresh does not have (RSZ-0074).
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal
   }
 

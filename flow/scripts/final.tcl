@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-read_db $build/6_eco2.odb
+# The last timing-ECO round's database, or the late change's (FINAL_INPUT)
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "6_eco3"}]
+read_db $build/$final_input.odb
 
 # CHECKS
 check_placement -verbose

@@ -361,7 +361,7 @@ module dce_top (
   end
 
   // SLICE 3 RELAYS
-  // Slice 3's request and fill buses are registered at the mouth of its channel. The
+  // Slice 3's request and fill buses are registered once more, beside slice 3's pins. The
   // address generator pops a sample a cycle after its transfer and shows the old one in
   // that cycle, so the request relay drops its ready for the cycle after every transfer,
   // as the slice does. The fill relay needs no such hold, because the AXI master offers
