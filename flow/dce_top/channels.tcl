@@ -177,7 +177,7 @@ foreach {relay pattern} {request req_* fill fill_*} {
 # Slice 3 and its relays are one group for the repeaters: a net between the
 # group and the rest of the top gets a chain, a net inside it none.
 # The relays' multiplexers and enables join the group too, so that no chain
-# is put inside a relay: a gate within three levels of a group output whose
+# is put inside a relay: a gate within six levels of a group output whose
 # loads are all in the group.
 set far_group [concat [list $far] $relay_cells]
 set in_group {}
@@ -203,7 +203,7 @@ proc output_loads {inst} {
 }
 set near {}
 set frontier $far_group
-for {set level 0} {$level < 3} {incr level} {
+for {set level 0} {$level < 6} {incr level} {
   set next {}
   foreach inst $frontier {
     foreach load [output_loads $inst] {

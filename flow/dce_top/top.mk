@@ -25,7 +25,8 @@ $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/3_pdn.odb flow/dce_top/bumps.tcl $(TOP
 	$(TOP_ENV) $(TOP_OPENROAD) flow/dce_top/bumps.tcl > $(TOP_DIR)/3_bumps.log 2>&1
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/power_sources.toml flow/scripts/place.tcl \
-    flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl constraints/dce_top.sdc $(TOP_CONFIG)
+    flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/dce_top/channels.tcl constraints/dce_top.sdc \
+    $(TOP_CONFIG)
 	$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/place.tcl > $(TOP_DIR)/4_place.log 2>&1
 
 # The bump table is committed, because the sign-off configuration includes it.

@@ -15,7 +15,11 @@ if {[regexp -line {^.*(not found|matches nothing|no objects|STA-0(366|367|368|36
 # false path. With the tree built, the flow takes the shift mode's hold check
 # on those paths, so that its hold repair covers them (run 18's top missed it
 # by 2.7 ps at SS and 3.1 ps at FF). A level with such ports sets
-# shift_reset_hold in its configuration.
+# shift_reset_hold in its configuration. The reference pin would also put the
+# tree's latency in front of the reset's bounded paths to the valid and ready
+# outputs (-359 ps in run 19's first tree), so the flow leaves the reset
+# ports' setup to sign-off, which bounds them by the functional SDC (run 18:
+# +141.8 ps at SS).
 if {[info exists shift_reset_hold] && $shift_reset_hold && [info exists ::clock_tree_built] && $::clock_tree_built} {
   foreach {port clock} {rst_n clk ring_rst_n ring_clk} {
     set reset_port [get_ports -quiet $port]
@@ -25,6 +29,7 @@ if {[info exists shift_reset_hold] && $shift_reset_hold && [info exists ::clock_
     }
     unset_path_exceptions -hold -from $reset_port -to $first_stages
     set_input_delay -min 0 {*}[at_mean_arrival $clock] $reset_port
+    set_false_path -setup -from $reset_port
   }
 }
 

@@ -43,7 +43,12 @@ puts "macro clock pins taken off $clock_port: [llength $macro_clock_pins] for th
 # A few registers stand far from the rest, such as the top's port registers
 # beside a distant block. Left among the others they stretch the tree's
 # region, and its H-tree ran over the blocks and reached 837 ps. They get a
-# branch of their own from the root, and the tree builder gives it a subtree.
+# branch of their own, fed from the port through a buffer of its own as the
+# blocks are, and the tree builder gives it a subtree. The feed is delayed to
+# the registers' median below. Hung on the root net, the branch was a sink of
+# the tree that also feeds the clock gates, whose H-tree then spanned the
+# slices: global route took its wires around them, 276 ps late at FF (hold
+# -230 ps at the gated registers in run 19's first tree).
 set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary]
 if {[info exists branch_east_of]} {
   set far_pins {}
@@ -61,7 +66,15 @@ if {[info exists branch_east_of]} {
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_branch]
     $buffer setLocation [expr {$sum_x / [llength $far_pins]}] [expr {$sum_y / [llength $far_pins]}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $clock_net
+    set port_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+    set driver [odb::dbInst_create $block $macro_buffer clkbuf_feed_branch]
+    $driver setLocation [$port_box xMax] [$port_box yMin]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $clock_net
+    set feed [odb::dbNet_create $block clknet_feed_branch]
+    $feed setSigType CLOCK
+    [$driver findITerm Y] connect $feed
+    [$buffer findITerm A] connect $feed
     set net [odb::dbNet_create $block clknet_branch]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -180,37 +193,7 @@ foreach iterm $root_clock_pins {
   incr index
 }
 
-# The branch of the far registers is fed from the port as the blocks are, so
-# that its subtree can be delayed to the registers' median below. Hung on the
-# register tree, run 19's first tree reached the branch through seven wire
-# buffers and clocked slice 3's relays 136 ps after the median.
 set branch_buffer [$block findInst clkbuf_branch]
-if {$branch_buffer ne "NULL"} {
-  set old_net [[$branch_buffer findITerm A] getNet]
-  [$branch_buffer findITerm A] disconnect
-  # The buffers that fed only the branch are taken off.
-  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-    set driver [$old_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set inst [$driver getInst]
-    set next [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $old_net
-    set old_net $next
-  }
-  set port_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
-  set driver [odb::dbInst_create $block $macro_buffer clkbuf_feed_branch]
-  $driver setLocation [$port_box xMax] [$port_box yMin]
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $clock_net
-  set feed [odb::dbNet_create $block clknet_feed_branch]
-  $feed setSigType CLOCK
-  [$driver findITerm Y] connect $feed
-  [$branch_buffer findITerm A] connect $feed
-  puts "clkbuf_branch fed from the clock port"
-}
 
 # SINKS FAR FROM THEIR LEAF
 # In the top's narrow west column the tree builder gave some leaves a
