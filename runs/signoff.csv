@@ -2,19 +2,19 @@ name,figure,value
 dce_slice,bench_fills_per_sample,0.571
 dce_slice,bench_pixel_cycles,9
 dce_slice,bench_sample_cycles,4
-dce_slice,bench_wide_map_pixel_cycles,10.558
-dce_slice,cell_area_um2,6059.99
+dce_slice,bench_wide_map_pixel_cycles,10.503
+dce_slice,cell_area_um2,6107.55
 dce_slice,core_area_um2,22200.4
 dce_slice,die_area_um2,23517.5
 dce_slice,excepted_endpoints,0
 dce_slice,exceptions,2
-dce_slice,hold_slack_ns,0.008645
+dce_slice,hold_slack_ns,0.007702
 dce_slice,period_ns,0.937
-dce_slice,power_mw,74.257
-dce_slice,setup_slack_ns,-0.009486
+dce_slice,power_mw,74.2539
+dce_slice,setup_slack_ns,0.000383
 dce_slice,synth_cells,39794
 dce_slice,timed_endpoints,22290
-dce_slice,wire_length_um,396403
+dce_slice,wire_length_um,399795
 dce_slice_eco,cell_area_um2,6099.69
 dce_slice_eco,core_area_um2,22200.4
 dce_slice_eco,die_area_um2,23517.5
