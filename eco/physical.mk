@@ -27,9 +27,14 @@ $(ECO_SLICE_DIR)/eco_patch.tcl: $(ECO_SLICE_DIR)/1_synth.v $(ECO_BASE_DIR)/1_syn
 		|| (tail -n 20 $(ECO_SLICE_DIR)/cone_patch.log; exit 1)
 
 # ECO AND FINAL DATABASE
+# The route keeps every unchanged wire (ECO_ROUTE=kept) unless it is told to take them all
+# off. On run 19's frozen slice, whose third timing-ECO round had routed every net again, the
+# kept-wire route stalled at 1,164 spacing violations between clock wires and the rails, so
+# the late change routes every signal net again on the kept guides.
+ECO_ROUTE ?= all
 $(ECO_SLICE_DIR)/6_eco.odb: $(ECO_BASE_DIR)/7_final.odb $(ECO_SLICE_DIR)/eco_patch.tcl eco/slice_eco.tcl \
 		constraints/dce_slice.sdc | eco-src
-	$(ECO_SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" ECO_BASE=$(ECO_BASE_DIR) ECO_PATCH=$(ECO_SLICE_DIR)/eco_patch.tcl \
+	$(ECO_SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" ECO_BASE=$(ECO_BASE_DIR) ECO_PATCH=$(ECO_SLICE_DIR)/eco_patch.tcl ECO_ROUTE=$(ECO_ROUTE) \
 		ECO_LOG=$(ECO_SLICE_DIR)/6_eco.log $(OPENROAD) eco/slice_eco.tcl > $(ECO_SLICE_DIR)/6_eco.log 2>&1 || (tail -n 20 $(ECO_SLICE_DIR)/6_eco.log; exit 1)
 
 $(ECO_SLICE_DIR)/7_final.odb: $(ECO_SLICE_DIR)/6_eco.odb flow/scripts/final.tcl

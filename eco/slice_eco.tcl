@@ -297,7 +297,19 @@ puts "eco: [dict size $touched] changed nets and [dict size $neighbours] nets of
 # The router names a pin without access point (DRT-1231) only in its log, which ECO_LOG gives:
 # that pin's net loses its wire and the route runs again. After three such rounds every signal
 # wire is taken off, as the frozen flow's ECO stage does.
+# ECO_ROUTE=all takes every signal wire off before the first route, with the guides kept.
 set_thread_count $threads
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      if {![dict exists $touched [$net getName]]} {
+        dict set neighbours [$net getName] $net
+      }
+    }
+  }
+  puts "eco: every signal wire taken off (ECO_ROUTE=all)"
+}
 set log_mark [expr {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)] ? [file size $::env(ECO_LOG)] : 0}]
 for {set round 1} {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1} message]} {incr round} {
   puts "eco: detailed route stopped in round $round: $message"
@@ -336,6 +348,23 @@ for {set round 1} {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drou
   puts "eco: wires taken off [llength $blocked] more nets"
 }
 set drc_count [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_drc.rpt]]]]
+
+# A route that ends with violations left among the kept wires is run once more with every
+# signal wire taken off and the guides kept: run 19's third timing-ECO round left the slice's
+# clock wires where the kept-wire route stalled at 1,164 spacing violations against the rails.
+if {$drc_count > 0} {
+  puts "eco: $drc_count router violations among the kept wires; every signal wire is taken off"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      if {![dict exists $touched [$net getName]]} {
+        dict set neighbours [$net getName] $net
+      }
+    }
+  }
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
+  set drc_count [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_drc.rpt]]]]
+}
 log_step detailed_route
 
 filler_placement [concat {*}[lmap vt $vt_list {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
