@@ -16,55 +16,54 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png`
 shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice.*
 
-**The design is not signed off.** Run 18 (record `runs/run18.rst`) built both levels again with the fixes that run
-17's reports asked for and took each through a whole `signoff run`. The slice ends `SIGNOFF OPEN` with 27 checks
-passed and two small misses: setup -1.5 ps on 3 endpoints and 11 pins up to 16 ps over the slew limit. The top
-passes DRC (on the deck's sampled windows), LVS, IR drop, the LEF check and the RTL comparison; it misses setup by
-15.7 ps (67 endpoints), hold in the shift mode by 2.7 ps at the core reset's synchronizer, port skew at one register,
-clock slew at TT, 21 slew pins, and 30 router violations beside two SRAMs. Flat timing across both levels reads
--21.2 ps, into slice 3's request port. Every miss stands in `signoff/pending`. The late change is made as an ECO on
-the frozen slice (`eco/`): 6 cells added and 6 spares rewired, none removed, resized or moved; sign-off's frozen check
-finds outline, pins, pin order and placement unchanged. The ECO slice and the top on it carry the frozen levels'
-misses and add none. `make handoff` builds every view of both designs. No release has been made.
+**`dce_slice` is signed off; `dce_top` is not.** In run 19 (record `runs/run19.rst`) the slice's third ECO round
+closed its last misses, and its whole `signoff run` gives `SIGNOFF PASS dce_slice: 29 passed` (setup +0.4 ps, hold
++7.7 ps, no slew miss). The late change's ECO on that slice keeps outline, pins, pin order and placement (6 cells
+added, 6 spares rewired, none removed, resized or moved). The top was placed and routed again with the slice 3 relays
+beside slice 3's pins, a reworked clock tree and a shifted M7 grid. That closed run 18's port skew, the shift-mode
+hold at the reset synchronizers and most of the clock slew, but the top now misses setup by 117.6 ps (clock skew
+into the gated AXI registers) and has 91 router shorts over two weight copies, where the new M7 offset put the
+memory grid's stacks. Run 18's top, with its smaller misses, is not reproduced by the committed flow. Every miss
+stands in `signoff/pending` with its cause. No release has been made.
 
 ## Targets and measured figures
 
 Slacks, power and IR drop rest on the SRAMs' typical-only views and power estimates, so they are estimates. Figures
-are run 18's, from the flow at commit b8355ec and the configurations and RTL at e72c2cf and later (the record gives
-each stage's commit).
+are run 19's, from the flow and configurations at commit cf493e5 (the record gives each stage).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 18 |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 18 |
-| slice setup at SS, extracted | 0 ps | -1.5 ps, 3 of 11,068 endpoints, TNS -0.003 ns | sign-off run 18 |
-| slice setup by stage | -- | -1.55 ps placed, -0.31 ps after the tree, -60.7 ps after global route, -123.2 ps routed, -13.0 ps after the first ECO round, -1.5 ps after the second | run 18 |
-| slice hold at SS and FF | 0 ps | +7.1 ps at FF, +19.0 ps at SS | sign-off run 18 |
-| slice slew | 320 ps | 11 pins up to 336 ps (the scan-enable pins of run 17 pass) | sign-off run 18 |
-| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV) | sign-off run 18 |
-| slice DRC, LVS, routing | clean | pass; 0 router violations | sign-off run 18 |
-| hash to tag address slack (late change) | at least 80 ps | 295.9 ps | `make hash-slack`, run 18 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 18 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18; top 25 and 18 (listed miss) | sign-off run 18 |
-| top setup at SS | 0 ps | -15.7 ps, 67 of 13,217 endpoints, TNS -0.33 ns | sign-off run 18 |
-| top setup by stage | -- | -23.3 ps placed, +0.5 ps after the tree, -36.3 ps after global route, -115.3 ps routed, -15.7 ps after one ECO round | run 18 |
-| top hold | 0 ps | met in the func mode at every corner; -2.7 ps (SS) to -3.1 ps (FF) in the shift mode at ``u_core_reset.stage1_reg`` | sign-off run 18 |
-| top routing | no overflow, clean detailed route | 0 overflow; 30 router violations (M5 against VSS beside the offset SRAMs' pins) | run 18 |
-| top DRC and LVS | clean | LVS passes, wells included; DRC as below | sign-off run 18 |
-| top IR drop | 2.3% a rail | VDD 1.50% (10.5 mV), VSS 1.58% (11.0 mV), each slice at its own 74.3 mW | sign-off run 18 |
-| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 97.3 ps at one register (SS); slew 134.8 ps on 63 pins (TT) | sign-off run 18 |
-| flat timing, both levels | 0 ps | setup -21.2 ps at SS (52 endpoints), hold +4.8 ps at FF in func, -2.7 ps and -3.2 ps in shift | `make flat-timing`, run 18 |
-| flat timing, ECO levels | 0 ps | setup -20.8 ps at SS (52 endpoints), hold met in func, -2.7 ps and -3.2 ps in shift | `make flat-timing-eco`, run 18 |
-| slice port budgets | met in flat timing | slices 0 to 2 within every budget; slice 3's requests (676 and 652 ps of 562) and fill_ready (637 of 562) over | `make flat-timing`, run 18 |
-| cells, slice | about 26,000 | 41,204 placed, 46,286 at sign-off (`COLUMNS` = 2) | run 18 |
-| cells, top's own logic | about 14,000 | 29,484 placed (1,161 channel repeaters, 313 relay cells) | run 18 |
-| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 18 |
-| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 18 |
-| slice power at TT | -- | 74.3 mW, 59.6 mW of it SRAM estimates | sign-off run 18 |
-| engine power at TT | -- | 360.4 mW, 344.0 mW of it the SRAMs and the four slices (estimates) | sign-off run 18 |
-| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 357 nets rerouted | `signoff run signoff/dce_slice_eco.toml --only frozen`, run 18 |
-| ECO slice setup at SS | 0 ps | -0.8 ps, 2 endpoints (the frozen slice's miss; the changed paths keep +29.0 ps) | sign-off run 18 |
-| ECO top setup at SS | 0 ps | -15.7 ps, 70 endpoints (the frozen top's misses) | sign-off run 18 |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 19 |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 19 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/dce_slice.toml`, run 19 |
+| slice setup at SS, extracted | 0 ps | +0.4 ps | sign-off run 19 |
+| slice setup by stage | -- | -123.2 ps routed, -13.0 ps, -1.5 ps and +0.4 ps after the three ECO rounds | runs 18 and 19 |
+| slice hold at SS and FF | 0 ps | +7.7 ps at FF | sign-off run 19 |
+| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 305.5 ps; 56.9 ps; 26.6 ps | sign-off run 19 |
+| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | sign-off run 19 |
+| slice DRC, LVS, routing | clean | pass; 0 router violations | sign-off run 19 |
+| hash to tag address slack (late change) | at least 80 ps | 297.9 ps | `make hash-slack`, run 19 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 19 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18; top 25 and 18 (listed miss) | sign-off run 19 |
+| top setup at SS | 0 ps | -117.6 ps, 137 of 13,217 endpoints, TNS -2.64 ns (run 18: -15.7 ps) | sign-off run 19 |
+| top setup by stage | -- | -11.9 ps placed, -43.5 ps after the tree, -68.4 ps after global route, -113.3 ps routed, -117.6 ps after one ECO round | run 19 |
+| top hold | 0 ps | -2.0 ps at FF on one scan path; the reset synchronizers' shift-mode hold passes | sign-off run 19 |
+| top routing | no overflow, clean detailed route | 0 overflow; 299 router violations and 91 shorts over weight copies 1 and 3 | run 19 |
+| top DRC and LVS | clean | LVS fails on the router's 56 shorts; DRC TOP_DRC | sign-off run 19 |
+| top IR drop | 2.3% a rail | TOP_IR | sign-off run 19 |
+| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew passes; slew 74.1 ps on 13 pins (TT) (run 18: 97.3 ps; 134.8 ps on 63 pins) | sign-off run 19 |
+| flat timing, both levels | 0 ps | FLAT_FROZEN | `make flat-timing`, run 19 |
+| flat timing, ECO levels | 0 ps | FLAT_ECO | `make flat-timing-eco`, run 19 |
+| slice port budgets | met in flat timing | BUDGETS | `make flat-timing`, run 19 |
+| cells, slice | about 26,000 | 41,204 placed, 36,524 at sign-off without buffers and ties (`COLUMNS` = 2) | runs 18 and 19 |
+| cells, top's own logic | about 14,000 | 29,193 placed (1,158 channel repeaters, 359 relay registers) | run 19 |
+| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 19 |
+| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 19 |
+| slice power at TT | -- | 74.3 mW, 59.6 mW of it SRAM estimates | sign-off run 19 |
+| engine power at TT | -- | TOP_POWER | sign-off run 19 |
+| ECO: outline, pins, pin order, placement | unchanged | ECO_FROZEN | `signoff run signoff/dce_slice_eco.toml`, run 19 |
+| ECO slice sign-off | SIGNOFF PASS | ECO_SLICE | sign-off run 19 |
+| ECO top | the frozen top's figures | ECO_TOP | sign-off run 19 |
 
 ## Using the repository
 
