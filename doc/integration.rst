@@ -21,13 +21,13 @@ Port            What to supply
 ==============  =========================================================================================
 
 The block's clock trees start at its ``clk`` and ``ring_clk`` pins. The mean arrival at the port registers, which
-the port budgets below count from, is as follows (run 18, extracted, on the SRAMs' typical-only views, so estimates):
+the port budgets below count from, is as follows (run 19, extracted, on the SRAMs' typical-only views, so estimates):
 
 ==============  ==========  ==========  ==========
 Clock           SS          TT          FF
 ==============  ==========  ==========  ==========
-``clk``         548.4 ps    393.4 ps    305.9 ps
-``ring_clk``    175.3 ps    121.0 ps    90.9 ps
+``clk``         558.7 ps    404.6 ps    317.4 ps
+``ring_clk``    190.6 ps    136.0 ps    105.6 ps
 ==============  ==========  ==========  ==========
 
 Inside the block each slice's clock pin is reached about 250 ps (the slice's own insertion at SS) ahead of the top's

@@ -428,7 +428,7 @@ Slice ports                 Slice's share of the cycle    Top's share, from the 
 every other port            40% (375 ps)                  60% (562 ps)
 ==========================  ============================  ================================================
 
-These are the budgets that the slice is closed to. Flat timing of run 17 (``make flat-timing`` on both levels' sign-off
+These are the budgets that the slice is closed to. Flat timing of run 19 (``make flat-timing`` on both levels' sign-off
 netlists and parasitics, at SS in the func mode) gives the top's share used at each slice's input port groups, in ps
 after the mean clock arrival at the slice's registers; the figures rest on the SRAMs' typical-only views and are
 estimates:
@@ -437,20 +437,19 @@ estimates:
 Slice inputs    req       wgt       miss      fill      psum      ctl
 ==============  ========  ========  ========  ========  ========  ========
 budget          562       609       562       609       562       562
-slice 0         358       476       289       448       237       470
-slice 1         415       351       283       380       278       393
-slice 2         477       402       249       506       435       298
-slice 3         717       660       603       750       602       677
+slice 0         301       374       223       245       186       162
+slice 1         352       311       291       358       308       127
+slice 2         390       308       243       501       185       148
+slice 3         277       515       509       333       535       452
 ==============  ========  ========  ========  ========  ========  ========
 
-Slices 0 to 2 keep every input and output budget. Slice 3 does not: its inputs use 40 to 155 ps more than the top's
-share, and its worst output (``fill_*``) keeps 24 ps. Two causes add up. The slices' registers are clocked about 60 ps
-before the top's, because the top's tree was balanced to a slice insertion delay of 312 ps where the routed slice
-reads 287.4 ps; and the buses to slice 3 cross the channel between slices 1 and 2 with three repeaters and no
-register. The budgets are therefore not yet met at slice 3: the tree's insertion delay is to follow the routed
-slice, and if that leaves slice 3 over its share, a register stage at the channel's mouth is the change that the
-budget calls for. The request and fill buses now have that stage (section "RTL freeze"), and slice 3's other buses
-cross as before.
+Every slice keeps every input budget, and every output budget but one: slice 3's partial sum outputs use 569 ps of
+their 562 ps, with +12.0 ps of setup left in flat timing. Run 17 had slice 3's inputs 40 to 155 ps over, because the
+top's tree was balanced to a fixed slice insertion of 312 ps where the routed slice reads 287.4 ps, and because its
+buses crossed the channel between slices 1 and 2 with three repeaters and no register. The top's tree now follows the
+insertion that the slice's views state (250.0 ps in run 19), and the request and fill buses pass the slice 3 relays
+beside slice 3's pins (section "RTL freeze"): slice 3's requests use 277 ps and its fills 333 ps, against run 18's 676
+and 609 ps, when the relays, meant for the channel's mouth, had been placed in the west column.
 
 Sizing by COLUMNS
 ~~~~~~~~~~~~~~~~~

@@ -141,3 +141,69 @@ stacks' M5 and M6 pads are the strap's full width (0.544 um), since the memory g
 unlike the core grid's two-column joins. Narrow joins for the memory grid, as for the core grid, are the next change.
 The second and third ECO rounds were passed through (``ECO_REPAIR=0``), since another full route could not move
 either miss and the session's time was needed for the sign-off runs.
+
+Late change by ECO
+------------------
+
+The ECO of the late change ran again on run 19's final slice. ``eco/cone_patch.py`` found the same 88 changed
+endpoints and the same patch as in run 18 (12 XORs at the 12 hash nets of ``set[5:3]``, six on spares, six new
+XOR2x2; 6,190 of 6,190 endpoints proven equal to the new netlist). The route that keeps every unchanged wire and
+routes only the 30 changed nets and their 196 neighbours did not converge on this database: its first try stopped on
+a pin without access point (``DRT-1231`` at ``u_interpolator.corner[376]_reg/SE``), and the second stalled at 1,164
+spacing violations between clock wires and the rails from its fourth pass to its eighth. The late change now routes
+every signal net again on the kept guides (``ECO_ROUTE=all`` in ``eco/physical.mk``; a kept-wire route that ends
+with violations falls back to the same). That route took 62 minutes, its passes counting 21,356, 4,813, 3,873, 173,
+2, 1, 1 and 0 violations. The changed paths keep +24.0 ps of setup at SS and +156.9 and +43.7 ps of hold at SS and
+FF, extracted.
+
+Sign-off's frozen check on the ECO database passes (outline, pins, pin order, placement). ECO_FROZEN_LINES
+
+Sign-off summary
+----------------
+
+=================  ========================================================================================
+Configuration      Verdict and what is open
+=================  ========================================================================================
+``dce_slice``      ``SIGNOFF PASS``, 29 passed
+``dce_top``        ``SIGNOFF FAIL``, 22 passed; failed: slack (setup -117.6 ps, ``rst_n`` to ``load_ready``
+                   -13.3 ps, hold -2.0 ps), clocks (slew 74.1 ps at TT; port skew passes, and its pending row
+                   was stale), LVS (56 shorts), DRC (83 markers over the weight copies), record (new figures,
+                   since renewed); open: routing, electrical (10 slew pins), mutants (25 of 30); levels passes
+                   on the slice's ``SIGNOFF PASS``
+``dce_slice_eco``  ECO_SLICE_ROW
+``dce_top_eco``    ECO_TOP_ROW
+=================  ========================================================================================
+
+The top's IR drop passes (VDD 1.77%, VSS 1.51% against 2.3%; run 18: 1.50% and 1.58%), and its power at TT reads
+360.9 mW on the workload (estimates).
+
+Own checks, run 19: ``make SCAN_NETLIST=7_final.v scan-shift`` passes at both levels (slice chains of 2,498 and 2,497
+flops, top 11 chains), ``make reset-x`` passes at both levels, ``make hash-slack`` passes (297.9 ps), ``make targets``
+passes everything (SLVT 13.7% slice and 12.5% top; IR shares VDD 0.589% and 1.769%, VSS 0.563% and 1.505%; flat sums
+2.36% and 2.07% against 3.0%; floorplan checks at both levels). ``make flat-timing`` fails:
+
+=========  ==================================================  =============================================
+Mode       setup                                               hold
+=========  ==================================================  =============================================
+func SS    -117.6 ps, 137 endpoints (run 18: -21.2 ps, 52)     met
+func FF    --                                                  -2.0 ps, 1 endpoint (a scan input in the
+                                                               partial-sum collector)
+shift SS   met                                                 met (run 18: -2.7 ps at the reset synchronizer)
+shift FF   --                                                  -2.0 ps, the same scan input (run 18: -3.2 ps)
+=========  ==================================================  =============================================
+
+Every slice keeps every port budget but slice 3's partial sum outputs (569 ps of 562, setup +12.0 ps). Slice 3's
+requests use 277 ps in and 246 ps out, its fills 333 ps and 329 ps (run 18: 676, 652, 609 and 637 ps).
+
+FLAT_ECO_PARA
+
+Next pass
+---------
+
+- The gate balance moves a late clock gate's clock pin up its chain of delay buffers, one buffer a step, until the
+  gated registers' median is within the tolerance of the free registers'.
+- The memory grid's M4 to M7 joins get the core grid's two-column limit, so that their M5 and M6 pads leave the
+  buses over the weight copies their tracks; then the M7 offset can stay clear of the offset SRAMs' pin edge.
+- The flow takes the shift mode's reset hold check only around its hold repairs, and times the reset ports' setup
+  as before.
+- A timing round on the ECO slice after its full route (-1.8 ps at one clock-gate enable).

@@ -12,7 +12,7 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top routed](runs/dce_top_route.png)
 
-*`dce_top` routed (run 18), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
+*`dce_top` routed (run 19), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
 slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png`
 shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice.*
 
@@ -49,18 +49,18 @@ are run 19's, from the flow and configurations at commit cf493e5 (the record giv
 | top setup by stage | -- | -11.9 ps placed, -43.5 ps after the tree, -68.4 ps after global route, -113.3 ps routed, -117.6 ps after one ECO round | run 19 |
 | top hold | 0 ps | -2.0 ps at FF on one scan path; the reset synchronizers' shift-mode hold passes | sign-off run 19 |
 | top routing | no overflow, clean detailed route | 0 overflow; 299 router violations and 91 shorts over weight copies 1 and 3 | run 19 |
-| top DRC and LVS | clean | LVS fails on the router's 56 shorts; DRC TOP_DRC | sign-off run 19 |
-| top IR drop | 2.3% a rail | TOP_IR | sign-off run 19 |
+| top DRC and LVS | clean | LVS fails on the router's 56 shorts; DRC fails on 83 markers (M5, M6 and V5 spacing and bends) over weight copies 1 and 3, the deck's other rules pass | sign-off run 19 |
+| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.51% (10.5 mV); flat sums 2.36% and 2.07% against 3.0% (`make targets`) | sign-off run 19 |
 | top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew passes; slew 74.1 ps on 13 pins (TT) (run 18: 97.3 ps; 134.8 ps on 63 pins) | sign-off run 19 |
-| flat timing, both levels | 0 ps | FLAT_FROZEN | `make flat-timing`, run 19 |
+| flat timing, both levels | 0 ps | setup -117.6 ps at SS (137 endpoints, the top's own paths), hold -2.0 ps at FF in both modes (one scan input); the shift mode at SS passes | `make flat-timing`, run 19 |
 | flat timing, ECO levels | 0 ps | FLAT_ECO | `make flat-timing-eco`, run 19 |
-| slice port budgets | met in flat timing | BUDGETS | `make flat-timing`, run 19 |
+| slice port budgets | met in flat timing | every budget of every slice but slice 3's psum outputs, 569 ps of 562 (setup +12.0 ps); slice 3's requests 277 and 246 ps, fills 333 and 329 ps (run 18: 676, 652, 609, 637) | `make flat-timing`, run 19 |
 | cells, slice | about 26,000 | 41,204 placed, 36,524 at sign-off without buffers and ties (`COLUMNS` = 2) | runs 18 and 19 |
 | cells, top's own logic | about 14,000 | 29,193 placed (1,158 channel repeaters, 359 relay registers) | run 19 |
 | slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 19 |
 | top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 19 |
 | slice power at TT | -- | 74.3 mW, 59.6 mW of it SRAM estimates | sign-off run 19 |
-| engine power at TT | -- | TOP_POWER | sign-off run 19 |
+| engine power at TT | -- | 360.9 mW, most of it the SRAMs and the four slices (estimates) | sign-off run 19 |
 | ECO: outline, pins, pin order, placement | unchanged | ECO_FROZEN | `signoff run signoff/dce_slice_eco.toml`, run 19 |
 | ECO slice sign-off | SIGNOFF PASS | ECO_SLICE | sign-off run 19 |
 | ECO top | the frozen top's figures | ECO_TOP | sign-off run 19 |
@@ -98,25 +98,27 @@ something, and the layout pictures.
 
 ## Open items
 
-Each is a row of `signoff/pending` with its figure; run 18 is recorded in `runs/run18.rst`.
+Each is a row of `signoff/pending` with its figure; run 19 is recorded in `runs/run19.rst`.
 
-- Slice: setup -1.5 ps on 3 endpoints and 11 pins up to 336 ps of slew after two ECO rounds; each round's new
-  route moves the wires that its repair was judged on. A third round follows.
-- Slice 3's buses: the relays stand at the mouth of the channel, so slice 3's ready crosses the channel into the
-  relays' 132 data registers (-15.7 ps at the top), and the relays' outputs cross it to slice 3's ports (flat timing
-  -21.2 ps; slice 3's requests 676 ps of a 562 ps budget). The relays belong at slice 3's end of the channel.
-- Top routing: 30 M5 spacing violations beside the pins of offset SRAMs 1 and 2, where the new grid puts a VSS strap
-  and the memory grid's stacks over the pin edge.
-- Top hold in the shift mode: -2.7 ps at the core reset synchronizer's first stage from ``rst_n``.
-- Top clocks: port skew 97.3 ps at one port register, clock slew 134.8 ps at TT on 63 pins; electrical: 21 slew pins.
-- Top: the second ECO round was passed through in run 18 for time.
+- Top setup -117.6 ps (137 endpoints): the tree builder put eight delay buffers ahead of the AXI master's clock gates
+  and four ahead of the register tree, so the gated launch registers are clocked 168 ps after their capture
+  registers, and sizing cannot take that out. The gate balance is to move a late gate's clock pin up the delay chain.
+- Top routing, LVS and DRC: 299 router violations and 91 shorts on M5 and M6 over weight copies 1 and 3, where the
+  M7 pairs, moved 0.768 um east to clear the offset SRAMs' pin edge (run 18's 30 violations there are gone), now put
+  the memory grid's full-width stacks under the slices' buses. The memory grid's joins are to be narrowed to two cut
+  columns, as the core grid's are.
+- Top `rst_n` to `load_ready` -13.3 ps: the flow left the reset ports' setup to sign-off when it took the shift
+  mode's reset hold check, so no repair saw the path.
+- Top hold -2.0 ps at FF on one scan input, clock slew 74.1 ps at TT on 13 pins, 10 slew pins up to 609 ps.
+- The top's second and third ECO rounds were passed through in run 19; another full route could not move the skew
+  or the stacks.
 - Mutants: the top's draw catches 25 of 30 against 26; mutant 19 is caught by `make bench`'s deal monitor, which the
   sign-off's mutant run cannot include (*Mutant survivors*).
-- The late change: the ECO database, its frozen comparison, the ECO levels' sign-off runs and the hand-off views
-  exist. The ECO top's run was made beside the ECO slice's, so its power, IR and levels checks found no slice report
-  and did not run. No release has been made, and no `make signoff` from a clean checkout has been run.
+- The late change: the ECO slice misses setup by 1.8 ps at one clock-gate enable after its route of every signal net
+  (the route that keeps unchanged wires stalled on run 19's slice at 1,164 violations). ECO_TOP_OPEN
 - Cell counts are 1.6 to 2.1 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- The project's own checks in run 18: the scan shift passes on both final netlists (slice chains of 2,498 and 2,497
+- No `make signoff` from a clean checkout has been run, and no release has been made.
+- The project's own checks in run 19: scan shift passes on both final netlists (slice chains of 2,498 and 2,497
   flops, top 11 chains), the four-state reset run passes on both synthesized netlists, `make hash-slack` passes
-  (295.9 ps), and flat timing fails as above.
+  (297.9 ps), `make targets` passes (SLVT 13.7% and 12.5%, flat IR 2.36% and 2.07%), and flat timing fails as above.
