@@ -156,7 +156,9 @@ with violations falls back to the same). That route took 62 minutes, its passes 
 2, 1, 1 and 0 violations. The changed paths keep +24.0 ps of setup at SS and +156.9 and +43.7 ps of hold at SS and
 FF, extracted.
 
-Sign-off's frozen check on the ECO database passes (outline, pins, pin order, placement). ECO_FROZEN_LINES
+Sign-off's frozen check on the ECO database passes: outline, pins, pin order and placement show 0 changes, with 6
+cells added, 0 removed, 0 resized and 0 moved (excerpt in ``runs/eco19_frozen.txt``). By its count 25,424 nets were
+rerouted (run 18: 357), since every signal net was routed again.
 
 Sign-off summary
 ----------------
@@ -170,7 +172,9 @@ Configuration      Verdict and what is open
                    was stale), LVS (56 shorts), DRC (83 markers over the weight copies), record (new figures,
                    since renewed); open: routing, electrical (10 slew pins), mutants (25 of 30); levels passes
                    on the slice's ``SIGNOFF PASS``
-``dce_slice_eco``  ECO_SLICE_ROW
+``dce_slice_eco``  ``SIGNOFF FAIL``, 27 passed; open: slack (setup -1.8 ps at one clock-gate enable);
+                   failed: electrical (a stale pending row, since removed), record (the ECO
+                   slice's figures were missing from the record, since written)
 ``dce_top_eco``    ECO_TOP_ROW
 =================  ========================================================================================
 

@@ -15,15 +15,6 @@ dce_slice,setup_slack_ns,0.000383
 dce_slice,synth_cells,39794
 dce_slice,timed_endpoints,22290
 dce_slice,wire_length_um,399795
-dce_slice_eco,cell_area_um2,6099.69
-dce_slice_eco,core_area_um2,22200.4
-dce_slice_eco,die_area_um2,23517.5
-dce_slice_eco,hold_slack_ns,0.007374
-dce_slice_eco,period_ns,0.937
-dce_slice_eco,power_mw,74.354
-dce_slice_eco,setup_slack_ns,-0.000837
-dce_slice_eco,synth_cells,39861
-dce_slice_eco,timed_endpoints,22290
 dce_top,bench_fills_per_sample,0.571
 dce_top,bench_pixel_cycles,9
 dce_top,bench_sample_cycles,4
@@ -50,3 +41,19 @@ dce_top_eco,power_mw,360.794
 dce_top_eco,setup_slack_ns,-0.015727
 dce_top_eco,synth_cells,25362
 dce_top_eco,timed_endpoints,26680
+dce_slice_eco,bench_fills_per_sample,0.227
+dce_slice_eco,bench_pixel_cycles,9
+dce_slice_eco,bench_sample_cycles,4
+dce_slice_eco,bench_wide_map_pixel_cycles,9.401
+dce_slice_eco,cell_area_um2,6108.51
+dce_slice_eco,core_area_um2,22200.4
+dce_slice_eco,die_area_um2,23517.5
+dce_slice_eco,excepted_endpoints,0
+dce_slice_eco,exceptions,2
+dce_slice_eco,hold_slack_ns,0.007477
+dce_slice_eco,period_ns,0.937
+dce_slice_eco,power_mw,74.3543
+dce_slice_eco,setup_slack_ns,-0.001839
+dce_slice_eco,synth_cells,39861
+dce_slice_eco,timed_endpoints,22290
+dce_slice_eco,wire_length_um,400266

@@ -61,8 +61,8 @@ are run 19's, from the flow and configurations at commit cf493e5 (the record giv
 | top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 19 |
 | slice power at TT | -- | 74.3 mW, 59.6 mW of it SRAM estimates | sign-off run 19 |
 | engine power at TT | -- | 360.9 mW, most of it the SRAMs and the four slices (estimates) | sign-off run 19 |
-| ECO: outline, pins, pin order, placement | unchanged | ECO_FROZEN | `signoff run signoff/dce_slice_eco.toml`, run 19 |
-| ECO slice sign-off | SIGNOFF PASS | ECO_SLICE | sign-off run 19 |
+| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 25,424 nets rerouted (every signal net, since the route that keeps unchanged wires stalled) | `signoff run signoff/dce_slice_eco.toml`, run 19 |
+| ECO slice sign-off | SIGNOFF PASS | not passed: setup -1.8 ps at one clock-gate enable after the full route; 27 checks passed, and its electrical and record failures were a stale pending row and missing record rows, since mended | sign-off run 19 |
 | ECO top | the frozen top's figures | ECO_TOP | sign-off run 19 |
 
 ## Using the repository
