@@ -166,16 +166,19 @@ Sign-off summary
 =================  ========================================================================================
 Configuration      Verdict and what is open
 =================  ========================================================================================
-``dce_slice``      ``SIGNOFF PASS``, 29 passed
-``dce_top``        ``SIGNOFF FAIL``, 22 passed; failed: slack (setup -117.6 ps, ``rst_n`` to ``load_ready``
-                   -13.3 ps, hold -2.0 ps), clocks (slew 74.1 ps at TT; port skew passes, and its pending row
+``dce_slice``      ``SIGNOFF PASS``, 29 passed (``runs/run19_signoff_slice.txt``)
+``dce_top``        ``SIGNOFF FAIL``, 22 passed (``runs/run19_signoff_top.txt``); failed: slack (setup -117.6 ps,
+                   ``rst_n`` to ``load_ready`` -13.3 ps, hold -2.0 ps), clocks (slew 74.1 ps at TT; port skew passes, and its pending row
                    was stale), LVS (56 shorts), DRC (83 markers over the weight copies), record (new figures,
                    since renewed); open: routing, electrical (10 slew pins), mutants (25 of 30); levels passes
                    on the slice's ``SIGNOFF PASS``
 ``dce_slice_eco``  ``SIGNOFF FAIL``, 27 passed; open: slack (setup -1.8 ps at one clock-gate enable);
                    failed: electrical (a stale pending row, since removed), record (the ECO
                    slice's figures were missing from the record, since written)
-``dce_top_eco``    ECO_TOP_ROW
+``dce_top_eco``    ``SIGNOFF FAIL``, 19 passed; open: the frozen top's misses; power, IR and levels
+                   failed with no ECO slice report, since the run was started before the ECO
+                   slice's ended; ``--only power,ir,levels`` afterwards: power 361.3 mW, IR VDD
+                   1.77% and VSS 1.51% pass, levels fails on the ECO slice's ``SIGNOFF FAIL``
 =================  ========================================================================================
 
 The top's IR drop passes (VDD 1.77%, VSS 1.51% against 2.3%; run 18: 1.50% and 1.58%), and its power at TT reads
@@ -199,7 +202,9 @@ shift FF   --                                                  -2.0 ps, the same
 Every slice keeps every port budget but slice 3's partial sum outputs (569 ps of 562, setup +12.0 ps). Slice 3's
 requests use 277 ps in and 246 ps out, its fills 333 ps and 329 ps (run 18: 676, 652, 609 and 637 ps).
 
-FLAT_ECO_PARA
+``make flat-timing-eco`` on the ECO levels' sign-off netlists and parasitics, the ECO slice in all four places, reads
+as the frozen design: setup -117.6 ps at SS (137 endpoints), hold -2.0 ps at FF in both modes, the shift mode at SS
+passes; slice 3's psum outputs use 568 ps of 562.
 
 Next pass
 ---------

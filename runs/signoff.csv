@@ -32,15 +32,6 @@ dce_top,setup_slack_ns,-0.117629
 dce_top,synth_cells,25362
 dce_top,timed_endpoints,26680
 dce_top,wire_length_um,599022
-dce_top_eco,cell_area_um2,5084.85
-dce_top_eco,core_area_um2,174469
-dce_top_eco,die_area_um2,178098
-dce_top_eco,hold_slack_ns,-0.003118
-dce_top_eco,period_ns,0.937
-dce_top_eco,power_mw,360.794
-dce_top_eco,setup_slack_ns,-0.015727
-dce_top_eco,synth_cells,25362
-dce_top_eco,timed_endpoints,26680
 dce_slice_eco,bench_fills_per_sample,0.227
 dce_slice_eco,bench_pixel_cycles,9
 dce_slice_eco,bench_sample_cycles,4
@@ -57,3 +48,20 @@ dce_slice_eco,setup_slack_ns,-0.001839
 dce_slice_eco,synth_cells,39861
 dce_slice_eco,timed_endpoints,22290
 dce_slice_eco,wire_length_um,400266
+dce_top_eco,bench_fills_per_sample,0.227
+dce_top_eco,bench_pixel_cycles,9
+dce_top_eco,bench_sample_cycles,4
+dce_top_eco,bench_wide_map_pixel_cycles,9.401
+dce_top_eco,cell_area_um2,5161.51
+dce_top_eco,core_area_um2,174469
+dce_top_eco,die_area_um2,178098
+dce_top_eco,excepted_endpoints,844
+dce_top_eco,exceptions,10
+dce_top_eco,hold_slack_ns,-0.001986
+dce_top_eco,max_delays_ns,0.937
+dce_top_eco,period_ns,0.937
+dce_top_eco,power_mw,361.26
+dce_top_eco,setup_slack_ns,-0.117629
+dce_top_eco,synth_cells,25362
+dce_top_eco,timed_endpoints,26680
+dce_top_eco,wire_length_um,599022

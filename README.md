@@ -53,7 +53,7 @@ are run 19's, from the flow and configurations at commit cf493e5 (the record giv
 | top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.51% (10.5 mV); flat sums 2.36% and 2.07% against 3.0% (`make targets`) | sign-off run 19 |
 | top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew passes; slew 74.1 ps on 13 pins (TT) (run 18: 97.3 ps; 134.8 ps on 63 pins) | sign-off run 19 |
 | flat timing, both levels | 0 ps | setup -117.6 ps at SS (137 endpoints, the top's own paths), hold -2.0 ps at FF in both modes (one scan input); the shift mode at SS passes | `make flat-timing`, run 19 |
-| flat timing, ECO levels | 0 ps | FLAT_ECO | `make flat-timing-eco`, run 19 |
+| flat timing, ECO levels | 0 ps | setup -117.6 ps at SS (137 endpoints), hold -2.0 ps at FF in both modes, shift SS passes; slice 3's psum outputs 568 ps of 562 | `make flat-timing-eco`, run 19 |
 | slice port budgets | met in flat timing | every budget of every slice but slice 3's psum outputs, 569 ps of 562 (setup +12.0 ps); slice 3's requests 277 and 246 ps, fills 333 and 329 ps (run 18: 676, 652, 609, 637) | `make flat-timing`, run 19 |
 | cells, slice | about 26,000 | 41,204 placed, 36,524 at sign-off without buffers and ties (`COLUMNS` = 2) | runs 18 and 19 |
 | cells, top's own logic | about 14,000 | 29,193 placed (1,158 channel repeaters, 359 relay registers) | run 19 |
@@ -63,7 +63,7 @@ are run 19's, from the flow and configurations at commit cf493e5 (the record giv
 | engine power at TT | -- | 360.9 mW, most of it the SRAMs and the four slices (estimates) | sign-off run 19 |
 | ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 25,424 nets rerouted (every signal net, since the route that keeps unchanged wires stalled) | `signoff run signoff/dce_slice_eco.toml`, run 19 |
 | ECO slice sign-off | SIGNOFF PASS | not passed: setup -1.8 ps at one clock-gate enable after the full route; 27 checks passed, and its electrical and record failures were a stale pending row and missing record rows, since mended | sign-off run 19 |
-| ECO top | the frozen top's figures | ECO_TOP | sign-off run 19 |
+| ECO top | the frozen top's figures | the frozen top's misses (setup -117.6 ps, the same hold, slew, routing, DRC and LVS items); IR VDD 1.77%, VSS 1.51%; power 361.3 mW; levels fails on the ECO slice's verdict | sign-off run 19 |
 
 ## Using the repository
 
@@ -115,7 +115,7 @@ Each is a row of `signoff/pending` with its figure; run 19 is recorded in `runs/
 - Mutants: the top's draw catches 25 of 30 against 26; mutant 19 is caught by `make bench`'s deal monitor, which the
   sign-off's mutant run cannot include (*Mutant survivors*).
 - The late change: the ECO slice misses setup by 1.8 ps at one clock-gate enable after its route of every signal net
-  (the route that keeps unchanged wires stalled on run 19's slice at 1,164 violations). ECO_TOP_OPEN
+  (the route that keeps unchanged wires stalled on run 19's slice at 1,164 violations). The ECO top carries the frozen top's misses, and its levels check fails on the ECO slice's verdict.
 - Cell counts are 1.6 to 2.1 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
 - No `make signoff` from a clean checkout has been run, and no release has been made.
