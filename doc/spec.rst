@@ -519,6 +519,9 @@ merged into one by synthesis (three slice inputs and 548 registers downstream co
 are now separate single-bit registers with the keep attribute, like the units' reset copies, because synthesis
 merges the bits of one vector register whatever its attribute. The function is unchanged.
 
+Run 19 changed one comment in the top's RTL, which named the relays' place as the channel's mouth; the relays stand
+beside slice 3's pins, which is a matter of the floorplan script. No logic changed.
+
 Late change
 -----------
 
