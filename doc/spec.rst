@@ -74,10 +74,16 @@ net that drives the nearest leaf buffer of the register tree. Hold is repaired a
 ``scan_en`` left free, so that the shift paths of the scan chains are repaired with the functional ones, and at the top
 with the shift mode's hold check on each reset port into its synchronizer's first stage; the setup of those ports is
 timed as in ``func``. The top balances its tree to the clock latency that the slice's timing view gives at its ``clk``
-pin. The registers behind each clock gate are balanced against the free registers by their median arrival: a gate that
-the tree builder clocks late is moved up the chain of delay buffers that the builder put ahead of it, and a gate that is
-early gets delay buffers at its output. A leaf buffer stands at its registers' centroid, and a register with no leaf of
-its tree within 40 um gets a leaf of its own.
+pin. The registers behind each clock gate are balanced against the free registers by their median arrival: a gate
+that the tree builder clocks late is moved up the chain of delay buffers that the builder put ahead of it,
+and a gate that is early gets delay buffers at its output. A leaf buffer stands at its registers' centroid, and a
+register with no leaf of its tree within 40 um gets a leaf of its own.
+
+At global route the top repairs setup to a 40 ps margin, because extraction of the detailed routes took 40 to 60 ps
+from the global route's estimate on the spine's long nets, and the timing repair after detailed route only sizes
+cells. The AXI master's address sums are placed beside the address queue that they feed rather than beside the
+multiply stage, so that the spine's length falls between two register stages and not inside the 28-bit add from the
+sums to the queue.
 
 Resets are synchronous throughout, because the kit's scan flops have no asynchronous clear. ``rst_n`` and
 ``ring_rst_n`` each enter a two-stage synchronizer (``dce_reset_sync``) at the top, and ``test_mode`` bypasses both.
@@ -491,7 +497,10 @@ ring            1       ``ring_clk``  10
 
 That is 11 scan inputs and 11 scan outputs on the top's south edge. Slice 3's four stand at the foot of the channel
 between slices 2 and 3, which leads straight to its pins, and the others under the spine. The top's own chains run
-north on every other row of the spine and back south on the rest, so that each ends beside its start. The slice's chains leave on slice pins, and the top
+north on every other row of the spine and back south on the rest, so that each ends beside its start. The flops of
+slice 3's relays, in the channel west of slice 3, are visited in one excursion from the spine through the channel
+between slices 1 and 2, on the channel's repeaters, and ``scan_en`` and ``test_mode`` reach slice 3 and the relays
+the same way, since the die's south edge under slice 2 holds no row for a repeater. The slice's chains leave on slice pins, and the top
 passes each to its own top pins. The kit's scan flop (``SDFHx1``) has only an inverted output, so the data inverts at
 every flop of a chain, and the shift simulation takes the expected pattern from the stitched netlist.
 

@@ -63,6 +63,17 @@ proc channel_repeater {net location} {
   incr repeater_count
   return $output
 }
+# The loads move to the end of a chain of repeaters at the points, in order.
+proc behind_chain {net loads points} {
+  set tail $net
+  foreach point $points {
+    set tail [channel_repeater $tail $point]
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $tail
+  }
+}
 
 # SLICE 3 RELAYS
 # The register stage on slice 3's request and fill buses stands beside the
@@ -258,7 +269,23 @@ foreach inst $far_group {
     }
     dict set seen [$net getName] 1
     if {[llength [$net getBTerms]] > 0} {
-      # Ports' nets (the slice's scan ports, the test pins) are left to repair.
+      # The test pins' loads in the group go behind a chain as an input's
+      # would: left to repair, their branches ran along the die's south edge
+      # under the slice in between, where no row holds a repeater (run 20:
+      # 179 um to slice 3's scan_en and test_mode, 351 and 579 ps of slew at
+      # SS). The slice's own scan ports are left to repair.
+      if {[lsearch -exact {scan_en test_mode} [[lindex [$net getBTerms] 0] getName]] >= 0} {
+        set group_loads {}
+        foreach pin [$net getITerms] {
+          if {[dict exists $in_group [[$pin getInst] getName]] && [$pin isInputSignal]} {
+            lappend group_loads $pin
+          }
+        }
+        if {[llength $group_loads]} {
+          behind_chain $net $group_loads $points
+          incr nets
+        }
+      }
       continue
     }
     set driver ""
@@ -281,26 +308,12 @@ foreach inst $far_group {
     if {!$driver_inside && [llength $group_loads] > 0} {
       # Into the group: its loads move to the end of a chain that starts at the
       # mouth, and the net's other loads stay where they are.
-      set tail $net
-      foreach point $points {
-        set tail [channel_repeater $tail $point]
-      }
-      foreach load $group_loads {
-        $load disconnect
-        $load connect $tail
-      }
+      behind_chain $net $group_loads $points
       incr nets
     } elseif {$driver_inside && [llength $other_loads] > 0} {
       # Out of the group: every load outside it moves behind a chain that runs
       # from the corner back to the mouth.
-      set tail $net
-      foreach point [lreverse $points] {
-        set tail [channel_repeater $tail $point]
-      }
-      foreach load $other_loads {
-        $load disconnect
-        $load connect $tail
-      }
+      behind_chain $net $other_loads [lreverse $points]
       incr nets
     }
   }

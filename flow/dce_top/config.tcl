@@ -91,6 +91,12 @@ set max_wire_length 150
 set place_density 0.55
 set threads 4
 
+# The AXI master's address sums are pulled to the address queue that they
+# feed: placed beside the multiply stage and the layer registers, run 20 had
+# the 28-bit add from the sums to the queue cross 190 um of the spine in its
+# middle, on two nets driven by an OA211x2 and a buffer (setup -56.9 ps).
+set pull_registers {u_axi.sum_*}
+
 # The channel repeaters to the far slice would look needless to timing repair,
 # whose wire estimate crosses the slice in between, so it removes no buffers.
 set repair_timing_args {-skip_buffer_removal}
@@ -123,7 +129,18 @@ set max_leaf_registers 24
 set clock_wire_length 60            ;# um
 set leaf_center_distance 10.0      ;# um
 set branch_east_of 48.0             ;# um, the spine's east edge
+# Clock gates moved onto the free registers' tree (cts.tcl, gate_feed_distance)
+# were tried on run 21's placement at 30 um: TNS after the tree's repair
+# -361.9 to -236.7 ps, but at global route setup -11.7 to -22.7 ps and TNS
+# -138 to -772 ps (the AXI read-ready inputs into the address queue), so the
+# level leaves it unset.
 set setup_margin 0
+# Global route's repair works to 40 ps: on the spine's long nets extraction
+# took 40 to 60 ps from the global route's estimate in run 20 (the address
+# sums' path -0.4 ps at global route, -60.8 ps routed: 41 ps on an 80 um net
+# driven by an OA211x2, 24 ps of earlier capture clock), and the ECO after
+# detailed route only sizes cells.
+set grt_setup_margin 40
 set hold_margin 8                   ;# ps, run 17 kept 5 ps and read -0.7 ps at FF after the ECO route
 # The ECO's repair aims past zero, since its own full detailed route moves
 # wires: run 18's slice reached +0.3 ps before its second round's route and

@@ -546,7 +546,166 @@ proc hoist_gate {gate_inst} {
   $path_pin connect $feed
   return 1
 }
+# GATES ON THE REGISTER TREE
+# The tree builder hangs the clock gates on a tree of their own, which parts
+# from the free registers' tree at the root: in run 20 a path from a gated
+# register into a free one shared 140 ps of clock path and had 464 ps and
+# 395 ps that it did not, and the 5% early and late derates on those cost it
+# 43 ps, of which clock reconvergence gave back 31 ps (setup -56.9 ps into
+# the AXI address queue). Where a level sets gate_feed_distance (um), each
+# gate moves to the net of the free registers' tree, within that distance of
+# one of its pins, whose driver is clocked latest but no later than the gate
+# should be: the free registers' median less the gate's own subtree. The
+# gated registers then share the free tree down to that net, the gate is
+# balanced below as an early gate is, and buffers left without loads go.
+# The top tried it in run 21 and leaves it unset (its configuration says why).
+if {[info exists gate_feed_distance]} {
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set free_median [median [dict get $arrivals ""]]
+  set order {}
+  set queue [list $clock_net]
+  set below_gate {}
+  set children {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend order $net
+    set kids {}
+    set gated 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gated 1
+      } elseif {[string match BUFx* $master] && ![string match clkbuf_feed_* [$inst getName]] &&
+                ![string match clkbuf_block_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend kids $output
+          lappend queue $output
+        }
+      }
+    }
+    dict set below_gate [$net getName] $gated
+    dict set children [$net getName] $kids
+  }
+  foreach net [lreverse $order] {
+    foreach kid [dict get $children [$net getName]] {
+      if {[dict get $below_gate [$kid getName]]} {
+        dict set below_gate [$net getName] 1
+      }
+    }
+  }
+  set free_nets {}
+  foreach net $order {
+    set driver [$net getFirstOutput]
+    if {[dict get $below_gate [$net getName]] || $driver eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getLocation]
+    }
+    lappend free_nets [list $net [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise] $pins]
+  }
+  set limit [expr {$gate_feed_distance * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  set fed_gates {}
+  foreach gate [dict keys $arrivals] {
+    if {$gate eq ""} {
+      continue
+    }
+    set gate_inst [$block findInst $gate]
+    set clock_arrival [get_property [get_pins "$gate/CLK"] arrival_max_rise]
+    set target [expr {$free_median - ([median [dict get $arrivals $gate]] - $clock_arrival)}]
+    lassign [$gate_inst getLocation] gx gy
+    set candidates {}
+    foreach entry $free_nets {
+      lassign $entry net arrival pins
+      if {$arrival > $target} {
+        continue
+      }
+      foreach location $pins {
+        lassign $location x y
+        if {abs($x - $gx) + abs($y - $gy) <= $limit} {
+          lappend candidates [list $net $arrival]
+          break
+        }
+      }
+    }
+    # The latest candidate first; one that clocks the gate later than due
+    # (its wire and the gate's own pin add to the driver's arrival) gives way
+    # to the next.
+    set pin [$gate_inst findITerm CLK]
+    set old [$pin getNet]
+    set chosen ""
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+      lassign $candidate net arrival
+      $pin disconnect
+      $pin connect $net
+      estimate_parasitics -placement
+      set new_arrival [get_property [get_pins "$gate/CLK"] arrival_max_rise]
+      if {$new_arrival <= $target + $gate_tolerance / 2.0} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $pin disconnect
+      $pin connect $old
+      estimate_parasitics -placement
+      puts [format "clock gate %s: no net of the free tree within %.0f um clocks it by %.1f ps (%d tried)" $gate \
+        $gate_feed_distance $target [llength $candidates]]
+      continue
+    }
+    dict set fed_gates $gate 1
+    incr moved
+    puts [format "clock gate %s: from %s (%.1f ps) to %s of the free tree, clocked at %.1f ps, due at %.1f ps" \
+      $gate [$old getName] $clock_arrival [$chosen getName] $new_arrival $target]
+  }
+  set tree_nets {}
+  foreach net $order {
+    dict set tree_nets [$net getName] 1
+  }
+  set removed 1
+  set dead 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || ![dict exists $tree_nets [$input getName]]} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+        incr dead
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "gates on the register tree: $moved moved, $dead clock buffers left without loads removed"
+}
+
 set hoist_index 0
+if {![info exists fed_gates]} {
+  set fed_gates {}
+}
 estimate_parasitics -placement
 set arrivals [register_arrivals]
 set free_median [median [dict get $arrivals ""]]
@@ -556,7 +715,7 @@ foreach gate [dict keys $arrivals] {
     continue
   }
   set late [expr {[median [dict get $arrivals $gate]] - $free_median}]
-  if {$late <= $gate_tolerance} {
+  if {$late <= $gate_tolerance || [dict exists $fed_gates $gate]} {
     continue
   }
   set gate_inst [$block findInst $gate]

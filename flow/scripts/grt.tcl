@@ -21,8 +21,15 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set congestion_iterations 50
 set congestion_args {}
 set repair_at_global_route 1
+# A level may repair at global route to a margin above its own setup margin
+# (grt_setup_margin, ps), for the slack that extraction of the detailed
+# routes takes from the global route's estimate.
+set grt_margin $setup_margin
 if {[file exists $level_dir/grt.tcl]} {
   source $level_dir/grt.tcl
+}
+if {[info exists grt_setup_margin]} {
+  set grt_margin $grt_setup_margin
 }
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose \
   {*}$congestion_args
@@ -41,7 +48,7 @@ if {$repair_at_global_route} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_timing_args
+  repair_timing -setup -setup_margin $grt_margin -skip_pin_swap {*}$repair_timing_args
   hold_view 1
   repair_timing -hold -hold_margin $hold_margin
   hold_view 0
@@ -61,7 +68,7 @@ if {$repair_at_global_route} {
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    repair_timing -setup -setup_margin $grt_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal
     hold_view 1
     repair_timing -hold -hold_margin $hold_margin

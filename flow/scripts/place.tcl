@@ -24,6 +24,94 @@ if {[file exists $level_dir/channels.tcl]} {
 global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {40} \
   -density $place_density -pad_left 1 -pad_right 1
 
+
+# PULLED REGISTERS
+# A level may name register groups (pull_registers, patterns of instance
+# names) that global placement leaves beside the logic that feeds them,
+# though a deep cone runs from them to registers far away. Each group is
+# moved to the median of the registers that its outputs reach through logic,
+# held there, and the placement is run once more, so that its cone is placed
+# between it and those registers rather than along a long wire in its middle.
+if {[info exists pull_registers]} {
+  proc cone_registers {starts} {
+    set seen {}
+    set found {}
+    set frontier $starts
+    while {[llength $frontier]} {
+      set next {}
+      foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+          }
+          foreach load [$net getITerms] {
+            set gate [$load getInst]
+            set name [$gate getName]
+            if {$load eq $iterm || [dict exists $seen $name]} {
+              continue
+            }
+            dict set seen $name 1
+            set master [$gate getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+              dict set found $name $gate
+            } else {
+              lappend next $gate
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    return [dict values $found]
+  }
+  set pulled {}
+  foreach pattern $pull_registers {
+    set group {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend group $inst
+      }
+    }
+    if {![llength $group]} {
+      error "pull_registers: no register matches $pattern"
+    }
+    set names [lmap inst $group {$inst getName}]
+    set targets [lmap inst [cone_registers $group] {expr {[$inst getName] in $names ? [continue] : $inst}}]
+    if {![llength $targets]} {
+      error "pull_registers: the registers of $pattern reach no other register"
+    }
+    set xs [lsort -integer [lmap inst $targets {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $targets {lindex [$inst getLocation] 1}]]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    set before [lmap inst $group {lindex [$inst getLocation] 1}]
+    # In a block of rows, eight to a row and every other row, from the median's
+    # west side; detailed placement legalises them afterwards.
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set pitch [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+    set x0 [expr {max([$core xMin], min($x - 4 * $pitch, [$core xMax] - 8 * $pitch))}]
+    set rows [expr {([llength $group] + 7) / 8}]
+    set y0 [expr {max([$core yMin], $y - $rows * $row_height)}]
+    set index 0
+    foreach inst $group {
+      $inst setLocation [expr {$x0 + ($index % 8) * $pitch}] [expr {$y0 + ($index / 8) * 2 * $row_height}]
+      $inst setPlacementStatus FIRM
+      lappend pulled $inst
+      incr index
+    }
+    puts [format "pulled %d registers of %s to (%.1f, %.1f) um, the median of the %d registers they reach\
+      (median y before %.1f um)" [llength $group] $pattern [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+      [llength $targets] [expr {[lindex [lsort -integer $before] [expr {[llength $before] / 2}]] / 1000.0}]]
+  }
+  global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {40} \
+    -density $place_density -pad_left 1 -pad_right 1
+  foreach inst $pulled {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 if {[info exists channel_repeaters]} {
   foreach inst $channel_repeaters {
     $inst setPlacementStatus PLACED

@@ -72,8 +72,74 @@ foreach clock [dict keys $domains] {
       error "no scan_in\[$index\] or scan_out\[$index\] port"
     }
 
+    # A level whose channel repeaters set a far group (the top's slice beyond
+    # the notch and its relays, from channels.tcl) keeps the group's flops
+    # together: the band's walk went back and forth between the spine and the
+    # relays, and its hops ran along the die's south edge under the slice in
+    # between, where no row holds a repeater (run 20: five scan nets of 177 um
+    # with 350 to 599 ps of slew at SS). The group's flops are walked south
+    # and back north in one excursion from the channel's mouth, and the hops
+    # out and back get the channel's repeaters.
+    set excursion {}
+    if {[info exists in_group] && [info exists points]} {
+      set near {}
+      set far {}
+      foreach flop $chain {
+        if {[dict exists $in_group [$flop getName]]} {
+          lappend far $flop
+        } else {
+          lappend near $flop
+        }
+      }
+      if {[llength $far] && [llength $near]} {
+        set by_y [lsort -integer -decreasing -index 0 [lmap flop $far {list [lindex [$flop getLocation] 1] $flop}]]
+        set south {}
+        set north {}
+        set n 0
+        foreach entry $by_y {
+          if {$n % 2 == 0} {
+            lappend south [lindex $entry 1]
+          } else {
+            lappend north [lindex $entry 1]
+          }
+          incr n
+        }
+        set far [concat $south [lreverse $north]]
+        lassign [lindex $points 0] mouth_x mouth_y
+        set best ""
+        set best_distance ""
+        set n 0
+        foreach flop $near {
+          lassign [$flop getLocation] x y
+          set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $n
+            set best_distance $distance
+          }
+          incr n
+        }
+        set chain [concat [lrange $near 0 $best] $far [lrange $near [expr {$best + 1}] end]]
+        set excursion [list [lindex $far 0] [lindex $far end]]
+        puts [format "scan: chain %d visits %d flops of the far group from %s, %.1f um from the channel's mouth" \
+          $index [llength $far] [[lindex $near $best] getName] [expr {$best_distance / 1000.0}]]
+      }
+    }
     set previous [$scan_in getNet]
+    set leaving 0
     foreach flop $chain {
+      if {[llength $excursion] && $flop eq [lindex $excursion 0]} {
+        foreach point $points {
+          set previous [channel_repeater $previous $point]
+          [lindex $channel_repeaters end] setPlacementStatus PLACED
+        }
+      }
+      if {$leaving} {
+        foreach point [lreverse $points] {
+          set previous [channel_repeater $previous $point]
+          [lindex $channel_repeaters end] setPlacementStatus PLACED
+        }
+      }
+      set leaving [expr {[llength $excursion] && $flop eq [lindex $excursion 1]}]
       [$flop findITerm SI] connect $previous
       set output [$flop findITerm QN]
       if {[$output getNet] eq "NULL"} {
@@ -82,6 +148,12 @@ foreach clock [dict keys $domains] {
       set previous [$output getNet]
     }
 
+    if {$leaving} {
+      foreach point [lreverse $points] {
+        set previous [channel_repeater $previous $point]
+        [lindex $channel_repeaters end] setPlacementStatus PLACED
+      }
+    }
     # The port leaves the constant that the RTL gives it.
     set constant [$scan_out getNet]
     $scan_out disconnect
