@@ -79,6 +79,11 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 20     dce_top     detail rte   -76.0       -2.82      -7.3       0         0         --       --      `run20.rst`
 20     dce_top     sign-off     -56.9       -1.26      +7.1       0         0         32,753   5,121   `run20.rst` (k)
 20     dce_slice   ECO Vt swap  +6.1        --         +7.5       --        0         --       --      `run20.rst` (l)
+21     dce_top     placement    -31.7       -0.06      not run    not run   not run   29,411   --      `run21.rst`
+21     dce_top     clock tree   -23.0       -0.36      +4.7       not run   not run   --       --      `run21.rst`
+21     dce_top     global rte   -11.7       -0.14      -10.9      0         not run   --       --      `run21.rst`
+21     dce_top     detail rte   -33.8       -0.25      -26.1      0         0         --       --      `run21.rst`
+21     dce_top     ECO round 1  -35.3       -1.64      -9.0       --        0         --       --      `run21.rst` (m)
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -107,6 +112,8 @@ registers, and the 299 violations stand over weight copies 1 and 3 (91 shorts).
 (k) after three ECO rounds; the setup miss is the clock derates on the non-common tree latency, not skew.
 
 (l) the late change's ECO slice, ``SIGNOFF PASS`` (30 passed).
+
+(m) the session ended during the second ECO round; run 21 has no final database or sign-off run.
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

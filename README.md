@@ -98,7 +98,11 @@ something, and the layout pictures.
 
 ## Open items
 
-Each is a row of `signoff/pending` with its figure; run 20 is recorded in `runs/run20.rst`.
+Each is a row of `signoff/pending` with its figure; run 20 is recorded in `runs/run20.rst`. Run 21 (flow at commit
+5290782, record `runs/run21.rst`) rebuilt the top with the address sums placed beside their queue, repair at global
+route to a 40 ps margin and slice 3's scan flops and test pins reached through the channel; it reached its first ECO
+round (setup -35.3 ps, all on `m_axi_arready` into the address queue, which the pull moved 120 um from the read-address
+pins; hold -9.0 ps) and has no final database or sign-off run, so every verdict and figure below is still run 20's, while `make` at this commit builds run 21's top.
 
 - Top setup -56.9 ps (63 endpoints, TNS -1.26 ns), on the AXI address multiply from `u_axi.sum_rows` into the address
   queue. The clock arrivals are balanced (21 ps apart), but the launch and capture clock paths part at the tree's root,
