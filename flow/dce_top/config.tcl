@@ -59,6 +59,9 @@ set memory_gap 4.0                  ;# between stacked memories, two halos
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25          ;# the platform's own track reduction for global route
+# The top's detailed routes (47 and 57 minutes at eight threads in run 21)
+# take twelve, since nothing else runs beside them in a sign-off build.
+set route_threads 12
 set west_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 
@@ -95,7 +98,11 @@ set threads 4
 # feed: placed beside the multiply stage and the layer registers, run 20 had
 # the 28-bit add from the sums to the queue cross 190 um of the spine in its
 # middle, on two nets driven by an OA211x2 and a buffer (setup -56.9 ps).
-set pull_registers {u_axi.sum_*}
+# The address queue goes first, beside its read-address pins, since
+# m_axi_arready's 420 ps budget reaches its 141 registers: left to the
+# placer, the queue stood 50 to 120 um from those pins (run 21: setup
+# -35.3 ps after the first ECO round).
+set pull_registers {{u_axi.u_address_queue.* m_axi_ar*} u_axi.sum_*}
 
 # The channel repeaters to the far slice would look needless to timing repair,
 # whose wire estimate crosses the slice in between, so it removes no buffers.

@@ -208,7 +208,14 @@ set middle_y [expr {($core_y0 + $core_y1) / 2}]
 set spine_x1 [expr {$column_x - $block_halo}]
 set_io_pin_constraint -pin_names {clk rst_n} \
   -region left:[expr {$middle_y - 4}]-[expr {$middle_y + 4}]
-set_io_pin_constraint -pin_names $axi_ports -region left:[expr {$middle_y + 4}]-$core_y1
+# The read-address pins stand north of the offset banks, beside the open
+# spine where the address queue is placed. Beside the banks, run 21 had
+# m_axi_arready cross 120 um of the spine to its 141 loads in the queue.
+set address_ports [lsearch -all -inline $axi_ports m_axi_ar*]
+set banks_y1 [expr {[tcl::mathfunc::max {*}[lmap name $banks {[[$block findInst $name] getBBox] yMax}]] / double($dbu)}]
+set_io_pin_constraint -pin_names $address_ports -region left:[expr {$banks_y1 + $macro_halo}]-$core_y1
+set_io_pin_constraint -pin_names [lmap name $axi_ports {expr {$name in $address_ports ? [continue] : $name}}] \
+  -region left:[expr {$middle_y + 4}]-[expr {$banks_y1 + $macro_halo}]
 set_io_pin_constraint -pin_names $psum_ports -region left:$core_y0-[expr {$middle_y - 4}]
 set_io_pin_constraint -pin_names $load_ports -region bottom:$core_x0-[expr {$core_x0 + 0.65 * ($spine_x1 - $core_x0)}]
 set_io_pin_constraint -pin_names $ring_test_ports \

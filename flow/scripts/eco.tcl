@@ -214,7 +214,7 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0))
   # The touched nets get the route stage's passes 0 to 8. The router's later,
   # stubborn-tile passes left the top's last 43 violations as they were while
   # its memory grew past 26 GB (run 15).
-  set_thread_count 8
+  set_thread_count [expr {[info exists route_threads] ? $route_threads : 8}]
   detailed_route -output_drc $reports/${eco_name}_drc.rpt -droute_end_iter 8 -verbose 1
   log_step detailed_route
 

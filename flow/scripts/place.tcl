@@ -32,6 +32,9 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net
 # moved to the median of the registers that its outputs reach through logic,
 # held there, and the placement is run once more, so that its cone is placed
 # between it and those registers rather than along a long wire in its middle.
+# An entry may instead pair a pattern with a pattern of ports ({registers
+# ports}), whose registers then go beside the median of those ports' pins, on
+# the nearest rows clear of every macro's halo.
 if {[info exists pull_registers]} {
   proc cone_registers {starts} {
     set seen {}
@@ -65,8 +68,22 @@ if {[info exists pull_registers]} {
     }
     return [dict values $found]
   }
+  proc clear_of_macros {x0 y0 x1 y1} {
+    set halo [expr {round($::macro_halo * [$::block getDbUnitsPerMicron])}]
+    foreach inst [$::block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x0 < [$box xMax] + $halo && $x1 > [$box xMin] - $halo && $y0 < [$box yMax] + $halo && $y1 > [$box yMin] - $halo} {
+        return 0
+      }
+    }
+    return 1
+  }
   set pulled {}
-  foreach pattern $pull_registers {
+  foreach entry $pull_registers {
+    lassign $entry pattern port_pattern
     set group {}
     foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -76,13 +93,24 @@ if {[info exists pull_registers]} {
     if {![llength $group]} {
       error "pull_registers: no register matches $pattern"
     }
-    set names [lmap inst $group {$inst getName}]
-    set targets [lmap inst [cone_registers $group] {expr {[$inst getName] in $names ? [continue] : $inst}}]
-    if {![llength $targets]} {
-      error "pull_registers: the registers of $pattern reach no other register"
+    if {$port_pattern ne ""} {
+      set boxes [lmap term [$block getBTerms] {expr {[string match $port_pattern [$term getName]] ? [$term getBBox] : [continue]}}]
+      if {![llength $boxes]} {
+        error "pull_registers: no port matches $port_pattern"
+      }
+      set xs [lsort -integer [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]]
+      set ys [lsort -integer [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2}}]]
+      set reached "[llength $boxes] pins of $port_pattern"
+    } else {
+      set names [lmap inst $group {$inst getName}]
+      set targets [lmap inst [cone_registers $group] {expr {[$inst getName] in $names ? [continue] : $inst}}]
+      if {![llength $targets]} {
+        error "pull_registers: the registers of $pattern reach no other register"
+      }
+      set xs [lsort -integer [lmap inst $targets {lindex [$inst getLocation] 0}]]
+      set ys [lsort -integer [lmap inst $targets {lindex [$inst getLocation] 1}]]
+      set reached "[llength $targets] registers they reach"
     }
-    set xs [lsort -integer [lmap inst $targets {lindex [$inst getLocation] 0}]]
-    set ys [lsort -integer [lmap inst $targets {lindex [$inst getLocation] 1}]]
     set x [lindex $xs [expr {[llength $xs] / 2}]]
     set y [lindex $ys [expr {[llength $ys] / 2}]]
     set before [lmap inst $group {lindex [$inst getLocation] 1}]
@@ -94,6 +122,20 @@ if {[info exists pull_registers]} {
     set x0 [expr {max([$core xMin], min($x - 4 * $pitch, [$core xMax] - 8 * $pitch))}]
     set rows [expr {([llength $group] + 7) / 8}]
     set y0 [expr {max([$core yMin], $y - $rows * $row_height)}]
+    set width [expr {8 * $pitch}]
+    set height [expr {2 * $rows * $row_height}]
+    for {set step 0} {$step < 400} {incr step} {
+      set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * 2 * $row_height}]
+      set y_try [expr {$y0 + $offset}]
+      if {$y_try >= [$core yMin] && $y_try + $height <= [$core yMax] &&
+          [clear_of_macros $x0 $y_try [expr {$x0 + $width}] [expr {$y_try + $height}]]} {
+        break
+      }
+    }
+    if {$step == 400} {
+      error "pull_registers: no rows clear of macros near the target of $pattern"
+    }
+    set y0 $y_try
     set index 0
     foreach inst $group {
       $inst setLocation [expr {$x0 + ($index % 8) * $pitch}] [expr {$y0 + ($index / 8) * 2 * $row_height}]
@@ -101,9 +143,9 @@ if {[info exists pull_registers]} {
       lappend pulled $inst
       incr index
     }
-    puts [format "pulled %d registers of %s to (%.1f, %.1f) um, the median of the %d registers they reach\
-      (median y before %.1f um)" [llength $group] $pattern [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
-      [llength $targets] [expr {[lindex [lsort -integer $before] [expr {[llength $before] / 2}]] / 1000.0}]]
+    puts [format "pulled %d registers of %s to (%.1f, %.1f) um, from y = %.1f um, the median of the %s\
+      (median y before %.1f um)" [llength $group] $pattern [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
+      [expr {$y / 1000.0}] $reached [expr {[lindex [lsort -integer $before] [expr {[llength $before] / 2}]] / 1000.0}]]
   }
   global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {40} \
     -density $place_density -pad_left 1 -pad_right 1

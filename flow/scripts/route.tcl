@@ -12,14 +12,14 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-# Detailed routing is the longest stage, so it gets eight threads, a fixed
-# count that keeps its result repeatable. Once few violations are left the
+# Detailed routing is the longest stage, so it gets eight threads, or the
+# level's route_threads, a fixed count that keeps its result repeatable. Once few violations are left the
 # router turns to stubborn tiles, which held the top at 43 and 58 violations
 # while it grew past 26 and 33 GB and ran out of memory three times (runs 15
 # and 16); the top's passes 0 to 8 were guide-tile passes under 17 GB. So
 # the stage stops after pass 8 and leaves what is left to its report and the
 # ECO stage. The slice of run 13 reached no violation in its pass 6.
-set_thread_count 8
+set_thread_count [expr {[info exists route_threads] ? $route_threads : 8}]
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 8 -verbose 1
 log_step detailed_route
 
