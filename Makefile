@@ -31,18 +31,32 @@ test: ci
 
 # SIGN-OFF
 # Every level from its sources to GDS, the slice's views from its final
-# database, then the ECO on the frozen slice and the top on the ECO slice.
-# Each configuration's whole run ends before the next starts, the slice's
-# first, because the top's levels check reads the slice's verdict on the same
-# GDS. Then the project's own checks. A failing run does not stop the others,
-# but fails the target. It takes hours and runs outside CI.
+# database, then the ECO on the frozen slice and the top on the ECO slice,
+# the whole `signoff run` of each configuration, and the project's own checks.
+# A top's run starts only after its slice's run, because the top's levels
+# check reads the slice's verdict on the same GDS. With `make -j2 signoff` the
+# slice's run and the late change's ECO go on beside the top's flow, which
+# saves about an hour of the hours that it takes. A failing run does not stop
+# the others, but fails the target. It runs outside CI.
 SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing flat-timing-eco targets hash-slack
 SIGNOFF_CONFIGS := dce_slice dce_top dce_slice_eco dce_top_eco
+SIGNOFF_STATUS := $(BUILD)/signoff/status
 
-signoff: slice-final slice-views top-final slice-eco slice-eco-views top-eco top-eco-views
+# $(call signoff_run,CONFIG,PREREQUISITES) writes the run's exit status.
+define signoff_run
+$(SIGNOFF_STATUS)/$(1): $(2)
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/$(1).toml -j 6; echo $$$$? > $$@
+endef
+$(eval $(call signoff_run,dce_slice,slice-final slice-views))
+$(eval $(call signoff_run,dce_top,top-final $(SIGNOFF_STATUS)/dce_slice))
+$(eval $(call signoff_run,dce_slice_eco,slice-eco slice-eco-views))
+$(eval $(call signoff_run,dce_top_eco,top-eco top-eco-views $(SIGNOFF_STATUS)/dce_slice_eco))
+
+signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_STATUS)/$(config))
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml -j 6 || status=1; \
+		if [ "$$(cat $(SIGNOFF_STATUS)/$$config)" != 0 ]; then echo "signoff: $$config did not pass"; status=1; fi; \
 	done; \
 	$(MAKE) -k SCAN_NETLIST=7_final.v $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
