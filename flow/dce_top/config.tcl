@@ -102,7 +102,12 @@ set threads 4
 # m_axi_arready's 420 ps budget reaches its 141 registers: left to the
 # placer, the queue stood 50 to 120 um from those pins (run 21: setup
 # -35.3 ps after the first ECO round).
-set pull_registers {{u_axi.u_address_queue.* m_axi_ar*} u_axi.sum_*}
+# The arbiter's select registers stand half way between the slices' miss
+# inputs that reach them, 224 um apart along the spine, in two columns, since
+# there the spine's only rows are the 4 um strip before the slices: pulled
+# north with the address pipeline, they took slice 2's request over 200 um
+# (-72.2 ps at global route).
+set pull_registers {{u_axi.u_address_queue.* m_axi_ar*} {u_axi.select_* -sources 2} u_axi.sum_*}
 
 # The channel repeaters to the far slice would look needless to timing repair,
 # whose wire estimate crosses the slice in between, so it removes no buffers.

@@ -33,10 +33,15 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net
 # held there, and the placement is run once more, so that its cone is placed
 # between it and those registers rather than along a long wire in its middle.
 # An entry may instead pair a pattern with a pattern of ports ({registers
-# ports}), whose registers then go beside the median of those ports' pins, on
-# the nearest rows clear of every macro's halo.
+# ports}), whose registers then go beside the median of those ports' pins, or
+# with -sources, whose registers then go between the registers that reach
+# them. A third element gives the group's columns (eight by default). Each
+# group takes the nearest rows clear of every macro's halo and of the groups
+# before it.
 if {[info exists pull_registers]} {
-  proc cone_registers {starts} {
+  # Registers and macros that the group reaches through logic, or with
+  # direction "in" those that reach the group, clock pins aside.
+  proc cone_registers {starts {direction out}} {
     set seen {}
     set found {}
     set frontier $starts
@@ -45,13 +50,14 @@ if {[info exists pull_registers]} {
       foreach inst $frontier {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          set leaves [expr {$direction eq "out" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+          if {!$leaves || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
             continue
           }
           foreach load [$net getITerms] {
             set gate [$load getInst]
             set name [$gate getName]
-            if {$load eq $iterm || [dict exists $seen $name]} {
+            if {$load eq $iterm || [dict exists $seen $name] || ($direction ne "out" && ![$load isOutputSignal])} {
               continue
             }
             dict set seen $name 1
@@ -68,22 +74,42 @@ if {[info exists pull_registers]} {
     }
     return [dict values $found]
   }
-  proc clear_of_macros {x0 y0 x1 y1} {
+  # Boxes that a pulled group keeps clear of: every macro with its halo, hard
+  # blockages and the groups pulled before.
+  proc blocked_boxes {} {
     set halo [expr {round($::macro_halo * [$::block getDbUnitsPerMicron])}]
+    set boxes $::pulled_boxes
     foreach inst [$::block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+          [expr {[$box yMax] + $halo}]]
       }
-      set box [$inst getBBox]
-      if {$x0 < [$box xMax] + $halo && $x1 > [$box xMin] - $halo && $y0 < [$box yMax] + $halo && $y1 > [$box yMin] - $halo} {
+    }
+    foreach blockage [$::block getBlockages] {
+      if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    return $boxes
+  }
+  proc free_rows {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {$x0 < $box_x1 && $x1 > $box_x0 && $y0 < $box_y1 && $y1 > $box_y0} {
         return 0
       }
     }
     return 1
   }
   set pulled {}
+  set pulled_boxes {}
   foreach entry $pull_registers {
-    lassign $entry pattern port_pattern
+    lassign $entry pattern port_pattern columns
+    if {$columns eq ""} {
+      set columns 8
+    }
     set group {}
     foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -93,7 +119,19 @@ if {[info exists pull_registers]} {
     if {![llength $group]} {
       error "pull_registers: no register matches $pattern"
     }
-    if {$port_pattern ne ""} {
+    if {$port_pattern eq "-sources"} {
+      set names [lmap inst $group {$inst getName}]
+      set sources [lmap inst [cone_registers $group in] {expr {[$inst getName] in $names ? [continue] : $inst}}]
+      if {![llength $sources]} {
+        error "pull_registers: no register reaches the registers of $pattern"
+      }
+      set xs [lsort -integer [lmap inst $sources {lindex [$inst getLocation] 0}]]
+      set ys [lsort -integer [lmap inst $sources {lindex [$inst getLocation] 1}]]
+      # Half way between the farthest sources, so that the longest path from
+      # a source is as short as it can be.
+      set ys [list [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+      set reached "[llength $sources] registers that reach them"
+    } elseif {$port_pattern ne ""} {
       set boxes [lmap term [$block getBTerms] {expr {[string match $port_pattern [$term getName]] ? [$term getBBox] : [continue]}}]
       if {![llength $boxes]} {
         error "pull_registers: no port matches $port_pattern"
@@ -114,38 +152,52 @@ if {[info exists pull_registers]} {
     set x [lindex $xs [expr {[llength $xs] / 2}]]
     set y [lindex $ys [expr {[llength $ys] / 2}]]
     set before [lmap inst $group {lindex [$inst getLocation] 1}]
-    # In a block of rows, eight to a row and every other row, from the median's
-    # west side; detailed placement legalises them afterwards.
+    # In a block of rows, eight to a row or the entry's column count, every
+    # other row, at the free place nearest the target within 100 um; detailed
+    # placement legalises them afterwards.
     set core [$block getCoreArea]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set pitch [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-    set x0 [expr {max([$core xMin], min($x - 4 * $pitch, [$core xMax] - 8 * $pitch))}]
-    set rows [expr {([llength $group] + 7) / 8}]
-    set y0 [expr {max([$core yMin], $y - $rows * $row_height)}]
-    set width [expr {8 * $pitch}]
+    set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+    set boxes [blocked_boxes]
+    set best {}
+    set rows [expr {([llength $group] + $columns - 1) / $columns}]
+    set width [expr {$columns * $pitch}]
     set height [expr {2 * $rows * $row_height}]
-    for {set step 0} {$step < 400} {incr step} {
-      set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * 2 * $row_height}]
-      set y_try [expr {$y0 + $offset}]
-      if {$y_try >= [$core yMin] && $y_try + $height <= [$core yMax] &&
-          [clear_of_macros $x0 $y_try [expr {$x0 + $width}] [expr {$y_try + $height}]]} {
-        break
+    set x_start [expr {$x - $width / 2}]
+    set y_start [expr {$y - $height / 2}]
+    for {set dx [expr {-$reach / $pitch}]} {$dx * $pitch <= $reach} {incr dx} {
+      for {set dy [expr {-$reach / (2 * $row_height)}]} {$dy * 2 * $row_height <= $reach} {incr dy} {
+        set distance [expr {abs($dx * $pitch) + abs($dy * 2 * $row_height)}]
+        if {[llength $best] && $distance >= [lindex $best 0]} {
+          continue
+        }
+        set x_try [expr {$x_start + $dx * $pitch}]
+        set y_try [expr {$y_start + $dy * 2 * $row_height}]
+        if {$x_try >= [$core xMin] && $y_try >= [$core yMin] && $x_try + $width <= [$core xMax] &&
+            $y_try + $height <= [$core yMax] &&
+            [free_rows $boxes $x_try $y_try [expr {$x_try + $width}] [expr {$y_try + $height}]]} {
+          set best [list $distance $x_try $y_try]
+        }
       }
     }
-    if {$step == 400} {
-      error "pull_registers: no rows clear of macros near the target of $pattern"
+    if {![llength $best]} {
+      error "pull_registers: no free rows within 100 um of the target of $pattern"
     }
-    set y0 $y_try
+    lassign $best distance x0 y0
+    lappend pulled_boxes [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
     set index 0
     foreach inst $group {
-      $inst setLocation [expr {$x0 + ($index % 8) * $pitch}] [expr {$y0 + ($index / 8) * 2 * $row_height}]
+      $inst setLocation [expr {$x0 + ($index % $columns) * $pitch}] \
+        [expr {$y0 + ($index / $columns) * 2 * $row_height}]
       $inst setPlacementStatus FIRM
       lappend pulled $inst
       incr index
     }
-    puts [format "pulled %d registers of %s to (%.1f, %.1f) um, from y = %.1f um, the median of the %s\
-      (median y before %.1f um)" [llength $group] $pattern [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
-      [expr {$y / 1000.0}] $reached [expr {[lindex [lsort -integer $before] [expr {[llength $before] / 2}]] / 1000.0}]]
+    puts [format "pulled %d registers of %s to (%.1f, %.1f) um in %d columns, for (%.1f, %.1f) um from the %s\
+      (median y before %.1f um)" [llength $group] $pattern [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] $columns \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] $reached \
+      [expr {[lindex [lsort -integer $before] [expr {[llength $before] / 2}]] / 1000.0}]]
   }
   global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {40} \
     -density $place_density -pad_left 1 -pad_right 1
