@@ -154,6 +154,11 @@ set setup_margin 0
 # detailed route only sizes cells.
 set grt_setup_margin 40
 set hold_margin 8                   ;# ps, run 17 kept 5 ps and read -0.7 ps at FF after the ECO route
+# Hold buffers after the tree and at global route leave the same 40 ps of
+# setup: the hold repair put a BUFx2 on the address queue's pop, which
+# m_axi_arready shares with the queue's own shift paths, and the ready's
+# path read -38.0 ps at global route.
+set hold_repair_args {-setup_margin 40}
 # The ECO's repair aims past zero, since its own full detailed route moves
 # wires: run 18's slice reached +0.3 ps before its second round's route and
 # -1.5 ps after it, with slews up to 16 ps over after repair had cleared them.

@@ -964,7 +964,7 @@ log_step repair_setup
 
 # Hold is repaired in the hold view (constraints.tcl).
 hold_view 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair_args] ? $hold_repair_args : {}}]
 hold_view 0
 log_step repair_hold
 

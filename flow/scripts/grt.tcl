@@ -50,7 +50,7 @@ if {$repair_at_global_route} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $grt_margin -skip_pin_swap {*}$repair_timing_args
   hold_view 1
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair_args] ? $hold_repair_args : {}}]
   hold_view 0
   detailed_placement
   # The incremental route can stop on a wrapped edge usage (GRT-0228, usage
@@ -71,7 +71,7 @@ if {$repair_at_global_route} {
     repair_timing -setup -setup_margin $grt_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal
     hold_view 1
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair_args] ? $hold_repair_args : {}}]
     hold_view 0
     detailed_placement
     global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_repair.rpt \
