@@ -130,10 +130,19 @@ $(BUILD)/$(1)/6_eco3.odb: $(BUILD)/$(1)/stamps/eco3
 	$(3) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco2 ECO_OUTPUT=6_eco3 $(ECO_MARGINS) $(OPENROAD) \
 		$(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco3.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_eco3.log; exit 1)
 
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_eco3.odb FORCE
+# The third round's own route still moves wires: the slice of run 22 kept
+# -6.9 ps of setup and -1.8 ps of hold after it. Cells on the paths left
+# then change threshold voltage only, which moves no cell and no wire.
+$(BUILD)/$(1)/stamps/vt: $(BUILD)/$(1)/6_eco3.odb FORCE
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/vt_swap.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/6_vt.odb: $(BUILD)/$(1)/stamps/vt
+	$(3) CORNERS="$(REPAIR_CORNERS)" VT_INPUT=6_eco3 VT_OUTPUT=6_vt $(OPENROAD) $(FLOW_SCRIPTS)/vt_swap.tcl \
+		> $(BUILD)/$(1)/6_vt.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_vt.log; exit 1)
+
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_vt.odb FORCE
 	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/final.tcl)
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
-	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
+	$(3) FINAL_INPUT=6_vt $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/7_final.log; exit 1)
 
 $(BUILD)/$(1)/7_final.gds: GDS_DIR = $(BUILD)/$(1)
@@ -147,7 +156,7 @@ $(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $(FLOW_SCRIPTS)/gds_wire_en
 $(2)-cts: $(BUILD)/$(1)/5_cts.odb
 $(2)-grt: $(BUILD)/$(1)/6_grt.odb
 $(2)-route: $(BUILD)/$(1)/6_route.odb
-$(2)-eco: $(BUILD)/$(1)/6_eco3.odb
+$(2)-eco: $(BUILD)/$(1)/6_vt.odb
 $(2)-final: $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.gds
 .PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
 endef

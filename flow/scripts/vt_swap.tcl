@@ -8,7 +8,8 @@ set stage_start [clock milliseconds]
 
 # THRESHOLD-VOLTAGE SWAP ON A ROUTED DATABASE
 # The last setup misses are mended by giving cells on the failing paths the
-# fastest threshold voltage of the same cell. The kit's three flavours of a
+# fastest threshold voltage of the same cell, and the last hold misses by a
+# slower one. The kit's three flavours of a
 # cell differ only in their implant layers, so no cell moves and no wire
 # changes: the routed database keeps its routes, and only the GDS is written
 # again. A swap stays only where it raises its path's slack by 0.1 ps or
@@ -38,7 +39,9 @@ foreach spef_corner $corners {
 }
 
 set setup_before [worst max]
+hold_view 1
 set hold_before [worst min]
+hold_view 0
 puts [format "vt swap: setup %.1f ps, hold %.1f ps before, target %.1f ps" $setup_before $hold_before $setup_target]
 
 set fastest SL
@@ -71,16 +74,9 @@ proc min_slack_through {cell} {
   return $slack
 }
 
-set swapped {}
-set tried {}
-set hold_limit [expr {min($hold_before, $hold_floor)}]
-for {set round 0} {$round < 20} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_target]
-  if {[llength $paths] == 0} {
-    break
-  }
-  # A swap changes the timing graph, which the path objects point into, so
-  # every path is read into names first.
+# A swap changes the timing graph, which the path objects point into, so
+# every path is read into names first: its endpoint and its cells.
+proc path_cells {paths} {
   set work {}
   foreach path $paths {
     set cells {}
@@ -92,6 +88,18 @@ for {set round 0} {$round < 20} {incr round} {
     }
     lappend work [list [get_full_name [get_property $path endpoint]] [lsort -unique $cells]]
   }
+  return $work
+}
+
+set swapped {}
+set tried {}
+set hold_limit [expr {min($hold_before, $hold_floor)}]
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_target]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set work [path_cells $paths]
   set progress 0
   foreach item $work {
     lassign $item endpoint_name cell_names
@@ -124,17 +132,104 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
-set setup_after [worst max]
+log_step vt_swap_setup
+
+# HOLD
+# Hold misses left by the last route are mended the other way: cells on the
+# failing paths, the launching register among them, take a slower flavour of
+# the same cell (R, then L), judged in the hold view, where the setup slack
+# through the cell stays at the target or at the worst setup slack left
+# above, whichever is lower. Run 22's slice kept -1.8 ps on a scan path from
+# one register's output straight into the next one's scan input.
+set slower {SL {R L} L {R}}
+proc slower_masters {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem vt]} {
+    return {}
+  }
+  if {[regexp {^(ICG|TIE|FILL|DECAP|TAP)} $name]} {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return {}
+    }
+  }
+  return [lmap flavour [dict get $::slower $vt] {[ord::get_db] findMaster ${stem}$flavour}]
+}
+proc max_slack_through {cell} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "output"} {
+      set value [get_property $pin slack_max]
+      if {$value ne "" && $value < $slack} {
+        set slack $value
+      }
+    }
+  }
+  return $slack
+}
+
+set setup_limit [expr {min($setup_target, [worst max])}]
+set hold_swapped {}
+set hold_tried {}
+hold_view 1
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set work [path_cells $paths]
+  set progress 0
+  foreach item $work {
+    lassign $item endpoint_name cell_names
+    foreach cell_name $cell_names {
+      set cell [get_cells $cell_name]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $hold_tried [$inst getName]]} {
+        continue
+      }
+      dict set hold_tried [$inst getName] 1
+      set old [$inst getMaster]
+      foreach new [slower_masters $inst] {
+        if {$new eq "NULL"} {
+          continue
+        }
+        set slack_old [get_property [get_pins $endpoint_name] slack_min]
+        $inst swapMaster $new
+        set slack_new [get_property [get_pins $endpoint_name] slack_min]
+        if {$slack_new > $slack_old + 0.1 && [max_slack_through [get_cells $cell_name]] >= $setup_limit} {
+          lappend hold_swapped [list [$inst getName] [$old getName] [$new getName] [format %.1f [expr {$slack_new - $slack_old}]]]
+          incr progress
+          break
+        }
+        $inst swapMaster $old
+      }
+    }
+  }
+  puts [format "vt swap hold round %d: %d paths under 0 ps, %d cells swapped, worst hold %.1f ps" \
+    $round [llength $paths] $progress [worst min]]
+  if {$progress == 0} {
+    break
+  }
+}
 set hold_after [worst min]
-puts [format "vt swap: %d cells swapped, setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
-  [llength $swapped] $setup_after $setup_before $hold_after $hold_before]
-log_step vt_swap
+hold_view 0
+set setup_after [worst max]
+puts [format "vt swap: %d cells swapped for setup and %d for hold, setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
+  [llength $swapped] [llength $hold_swapped] $setup_after $setup_before $hold_after $hold_before]
+log_step vt_swap_hold
 
 set handle [open $reports/${vt_output}_swaps.txt w]
 puts $handle [format "setup %.1f ps (was %.1f), hold %.1f ps (was %.1f), target %.1f ps" \
   $setup_after $setup_before $hold_after $hold_before $setup_target]
-puts $handle "cells swapped: [llength $swapped] (instance, master before, master after, slack gained in ps)"
+puts $handle "cells swapped for setup: [llength $swapped] (instance, master before, master after, slack gained in ps)"
 foreach item $swapped {
+  puts $handle "  $item"
+}
+puts $handle "cells swapped for hold: [llength $hold_swapped]"
+foreach item $hold_swapped {
   puts $handle "  $item"
 }
 close $handle
