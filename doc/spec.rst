@@ -81,9 +81,17 @@ register with no leaf of its tree within 40 um gets a leaf of its own.
 
 At global route the top repairs setup to a 40 ps margin, because extraction of the detailed routes took 40 to 60 ps
 from the global route's estimate on the spine's long nets, and the timing repair after detailed route only sizes
-cells. The AXI master's address sums are placed beside the address queue that they feed rather than beside the
-multiply stage, so that the spine's length falls between two register stages and not inside the 28-bit add from the
-sums to the queue.
+cells. The AXI master's address pipeline is placed along the spine from the slices' miss inputs to the read-address
+pins. The address queue stands beside those pins, because ``m_axi_arready`` reaches its 141 registers within the
+420 ps budget, and the address sums beside the queue rather than beside the multiply stage, so that the spine's length
+falls between register stages and not inside the 28-bit add into the queue. The arbiter's select registers stand half
+way between the four miss inputs that reach them. Hold repair after the tree and at global route leaves 40 ps of
+setup on the paths that it buffers, because a hold buffer on the queue's pop cost the ready's path its slack.
+
+After the three timing ECO rounds on the routed database, each with a route of every signal net, a last stage changes
+only threshold voltages: cells on paths under 5 ps of setup take the fastest flavour of the same cell, and cells on
+paths that miss hold, registers included, a slower one, where the setup through the cell stays at 5 ps or at the worst
+left. The flavours differ only in their implant layers, so no cell or wire moves.
 
 Resets are synchronous throughout, because the kit's scan flops have no asynchronous clear. ``rst_n`` and
 ``ring_rst_n`` each enter a two-stage synchronizer (``dce_reset_sync``) at the top, and ``test_mode`` bypasses both.
@@ -353,7 +361,9 @@ without crossing the channel.
 
 Pins:
 
-- West edge: AXI (192 signals), partial sums (131), ``clk`` and ``rst_n``, 325 pins on 384 um.
+- West edge: AXI (192 signals), partial sums (131), ``clk`` and ``rst_n``, 325 pins on 384 um. The read-address
+  signals (``m_axi_ar*``) stand north of the offset banks, beside the open spine that holds the address queue, the
+  rest of the AXI signals between them and the middle, the partial sums south of the middle.
 - South edge, along the spine: load stream (131), ring (20) and test (24), 175 pins on 42 um, on M5 and M7.
 - No pin on the notch edges or on the north and east edges.
 

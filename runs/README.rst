@@ -1,12 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow from committed files, at 4 threads (8 for detailed routing). Timing is setup at SS
-(0.63 V, 100 C) in the ``func`` mode, with the 28 ps uncertainty, 5% derates and 10% on the SRAM macros: with ideal
-clocks and placement parasitics at placement, propagated clocks from the clock tree on, global-route parasitics at
-global route, and extracted parasitics at sign-off. Hold is the worst of SS and FF. Overflow is global route's, DRC the
-detailed router's count at sign-off. Area is the standard-cell area with scan flops, macros and fill aside. Figures that
-rest on the SRAMs' typical-only views are estimates.
+Each row is one run of the flow from committed files, at 4 threads (8 for detailed routing, 12 for the top's from run
+22). Timing is setup at SS (0.63 V, 100 C) in the ``func`` mode, with the 28 ps uncertainty, 5% derates and 10% on the
+SRAM macros: with ideal clocks and placement parasitics at placement, propagated clocks from the clock tree on,
+global-route parasitics at global route, and extracted parasitics at sign-off. Hold is the worst of SS and FF.
+Overflow is global route's, DRC the detailed router's count at sign-off. Area is the standard-cell area with scan
+flops, macros and fill aside. Figures that rest on the SRAMs' typical-only views are estimates.
 
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC       Cells    Area    Record
@@ -84,6 +84,15 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 21     dce_top     global rte   -11.7       -0.14      -10.9      0         not run   --       --      `run21.rst`
 21     dce_top     detail rte   -33.8       -0.25      -26.1      0         0         --       --      `run21.rst`
 21     dce_top     ECO round 1  -35.3       -1.64      -9.0       --        0         --       --      `run21.rst` (m)
+22     dce_slice   placement    -1.55       -0.002     not run    not run   not run   41,204   --      `run22.rst`
+22     dce_slice   clock tree   -7.1        -0.013     --         not run   not run   --       --      `run22.rst`
+22     dce_slice   global rte   -76.7       -8.29      --         0         not run   --       --      `run22.rst`
+22     dce_slice   detail rte   -91.0       --         -1.2       0         0         --       --      `run22.rst`
+22     dce_slice   ECO round 3  -6.9        -0.007     -1.8       --        0         --       --      `run22.rst`
+22     dce_slice   Vt stage     +7.0        0.0        +6.3       --        --        --       --      `run22.rst`
+22     dce_top     placement    -19.4       -0.13      not run    not run   not run   29,427   --      `run22.rst`
+22     dce_top     clock tree   +0.05       0.0        +6.6       not run   not run   --       --      `run22.rst`
+22     dce_top     global rte   -6.8        -0.008     -5.2       0         not run   --       --      `run22.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
