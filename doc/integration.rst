@@ -136,13 +136,14 @@ The block is an L. Its bounding box is 410.724 x 433.620 um, and the notch at th
 y >= 149.184 um, 30.1% of the box) is left for the NPU's DMA block. These are the sizes fixed at the RTL freeze and
 held by the block's LEF.
 
-=============  ====================================================================
+=============  ======================================================================================
 Edge           Pins
-=============  ====================================================================
-west           AXI4 read master, partial sums, ``clk``, ``rst_n``
+=============  ======================================================================================
+west           from north to south: read address (``m_axi_ar*``, north of y = 308.8 um), read data,
+               ``clk`` and ``rst_n`` at the middle, partial sums
 south          load stream, register ring, ``scan_en``, ``test_mode``, scan chains
 others         none, and none on the notch's two edges
-=============  ====================================================================
+=============  ======================================================================================
 
 The load stream's sequencer sits across the NPU, which is why its budget is the larger one. The AXI slave and the
 partial sum sink should stand to the west. The block uses M1 to M7 for signals and M7 to M9 for its power grid, so no

@@ -14,39 +14,41 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 *`dce_top` routed (run 20), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
 slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png`
-shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice.*
+shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 22).*
 
-**`dce_slice` and the late change's `dce_slice_eco` are signed off; `dce_top` is not.** The slice's whole `signoff
-run` gives `SIGNOFF PASS dce_slice: 29 passed` (run 19, record `runs/run19.rst`). The late change's ECO on that slice
-keeps outline, pins, pin order and placement, and with a threshold-voltage swap on its routed database gives `SIGNOFF
-PASS dce_slice_eco: 30 passed` (run 20, record `runs/run20.rst`). In run 20 the top's clock gates were moved up the
-tree builder's delay chains and the memory grid's joins narrowed: its routing, DRC, LVS, hold, clock slew, port skew
-and reset paths now pass, and it misses setup by 56.9 ps on the AXI address multiply (the 5% clock derates on 600 ps
-of non-common tree latency), has 7 slew pins and catches 25 of 30 mutants. Every miss stands in `signoff/pending` with
-its cause. No release has been made.
+**`dce_slice` is signed off; `dce_top` is not.** Run 22 built every level again from an empty build folder on a new
+machine, with the flow at commit efd0334. The rebuilt slice's whole `signoff run` gives `SIGNOFF PASS dce_slice: 29
+passed` (record `runs/run22.rst`). Its route is not run 19's, because the flow has changed since run 18 for both
+levels, and its last setup and hold misses were mended by the new threshold-voltage stage. The late change's ECO
+passed sign-off on run 19's slice (`SIGNOFF PASS dce_slice_eco: 30 passed`, run 20, record `runs/run20.rst`), and has
+not yet been run on run 22's slice. The top's last sign-off is run 20's: its routing, DRC, LVS, hold, clock slew,
+port skew and reset paths pass, and it misses setup by 56.9 ps on the AXI address path, has 7 slew pins and catches 25
+of 30 mutants. Run 22's top, with the read-address pins and the address queue moved together and the hold repair
+keeping setup margin, reached -6.8 ps at global route and -25.4 ps routed (run 20: -36.4 ps and -76.0 ps); it has no
+final database or sign-off run yet. Every miss stands in `signoff/pending` with its cause. No release has been made.
 
 ## Targets and measured figures
 
 Slacks, power and IR drop rest on the SRAMs' typical-only views and power estimates, so they are estimates. Figures
-are run 19's for the frozen slice (flow at commit cf493e5) and run 20's for the top and the late change (flow at commit
-1d92c45); the records give each stage.
+are run 22's for the frozen slice (flow at commit efd0334) and run 20's for the top and the late change (flow at commit
+1d92c45) unless a row says otherwise; the records give each stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 19 |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 19 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/dce_slice.toml`, run 19 |
-| slice setup at SS, extracted | 0 ps | +0.4 ps | sign-off run 19 |
-| slice setup by stage | -- | -123.2 ps routed, -13.0 ps, -1.5 ps and +0.4 ps after the three ECO rounds | runs 18 and 19 |
-| slice hold at SS and FF | 0 ps | +7.7 ps at FF | sign-off run 19 |
-| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 305.5 ps; 56.9 ps; 26.6 ps | sign-off run 19 |
-| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | sign-off run 19 |
-| slice DRC, LVS, routing | clean | pass; 0 router violations | sign-off run 19 |
-| hash to tag address slack (late change) | at least 80 ps | 297.9 ps | `make hash-slack`, run 19 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off run 19 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18; top 25 and 18 (listed miss) | sign-off run 19 |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 22 |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 22 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (`runs/run22_signoff_slice.txt`) | `signoff run signoff/dce_slice.toml`, run 22 |
+| slice setup at SS, extracted | 0 ps | +7.0 ps | sign-off run 22 |
+| slice setup by stage | -- | -76.7 ps at global route, -91.0 ps routed, -15.8, -3.8 and -6.9 ps after the three ECO rounds, +7.0 ps after the threshold-voltage stage | run 22 |
+| slice hold at SS and FF | 0 ps | +6.3 ps at FF, after one register's threshold voltage was raised | sign-off run 22 |
+| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 307.3 ps; 37.8 ps; 25.5 ps | sign-off run 22 |
+| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | sign-off run 22 |
+| slice DRC, LVS, routing | clean | pass; 0 router violations | sign-off run 22 |
+| hash to tag address slack (late change) | at least 80 ps | 312.0 ps | `make hash-slack`, run 22 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 22 (slice) and 20 (top) |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (run 22); top 25 and 18 (run 20, listed miss) | sign-off runs 22 and 20 |
 | top setup at SS | 0 ps | -56.9 ps, 63 of 13,217 endpoints, TNS -1.26 ns (run 19: -117.6 ps) | sign-off run 20 |
-| top setup by stage | -- | -9.1 ps after the tree, -36.4 ps after global route, -76.0 ps routed, -64.3, -66.6 and -56.9 ps after the three ECO rounds | run 20 |
+| top setup by stage | -- | run 20: -9.1 ps after the tree, -36.4 ps after global route, -76.0 ps routed, -64.3, -66.6 and -56.9 ps after the three ECO rounds; run 22: +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed | runs 20 and 22 |
 | top hold | 0 ps | +7.1 ps at FF in both modes; `rst_n` to `load_ready` +48.0 ps | sign-off run 20 |
 | top routing | no overflow, clean detailed route | 0 overflow; 0 router violations, 0 shorts (run 19: 299 and 91) | run 20 |
 | top DRC and LVS | clean | pass | sign-off run 20 |
@@ -55,14 +57,14 @@ are run 19's for the frozen slice (flow at commit cf493e5) and run 20's for the 
 | flat timing, both levels | 0 ps | setup -56.9 ps at SS (79 endpoints, the top's AXI address paths); func FF, shift SS and shift FF pass | `make flat-timing`, run 20 |
 | flat timing, ECO levels | 0 ps | setup -56.9 ps at SS (79 endpoints), func FF, shift SS and shift FF pass; slice 3's psum inputs 580 ps of 562 | `make flat-timing-eco`, run 20 |
 | slice port budgets | met in flat timing | every budget of every slice but slice 3's psum inputs, 580 ps of 562 (setup -15.5 ps) | `make flat-timing`, run 20 |
-| cells, slice | about 26,000 | 41,204 placed, 36,524 at sign-off without buffers and ties (`COLUMNS` = 2) | runs 18 and 19 |
+| cells, slice | about 26,000 | 41,204 placed, 36,524 at sign-off without buffers and ties (`COLUMNS` = 2) | run 22 |
 | cells, top's own logic | about 14,000 | 29,193 placed (1,158 channel repeaters, 359 relay registers) | runs 19 and 20 |
-| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 19 |
+| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | sign-off run 22 |
 | top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 19 |
-| slice power at TT | -- | 74.3 mW, 59.6 mW of it SRAM estimates | sign-off run 19 |
+| slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | sign-off run 22 |
 | engine power at TT | -- | 360.9 mW, most of it the SRAMs and the four slices (estimates) | sign-off run 20 |
 | ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 12 resized (Vt swaps), 0 moved; 25,424 nets rerouted (every signal net, since the route that keeps unchanged wires stalled) | `signoff run signoff/dce_slice_eco.toml`, run 20 |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +6.1 ps, hold +7.5 ps | sign-off run 20 |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +6.1 ps, hold +7.5 ps (on run 19's slice; not yet run on run 22's) | sign-off run 20 |
 | ECO top | the frozen top's figures | the frozen top's misses (setup -56.9 ps, 7 slew pins, mutants 25 of 30); routing, DRC, LVS, clocks, hold and levels pass; IR VDD 1.77%, VSS 1.53%; power 361.3 mW | sign-off run 20 |
 
 ## Using the repository
@@ -98,26 +100,27 @@ something, and the layout pictures.
 
 ## Open items
 
-Each is a row of `signoff/pending` with its figure; run 20 is recorded in `runs/run20.rst`. Run 21 (flow at commit
-5290782, record `runs/run21.rst`) rebuilt the top with the address sums placed beside their queue, repair at global
-route to a 40 ps margin and slice 3's scan flops and test pins reached through the channel; it reached its first ECO
-round (setup -35.3 ps, all on `m_axi_arready` into the address queue, which the pull moved 120 um from the read-address
-pins; hold -9.0 ps) and has no final database or sign-off run, so every verdict and figure below is still run 20's, while `make` at this commit builds run 21's top.
+Each is a row of `signoff/pending` with its figure. The top's rows keep run 20's sign-off figures, because run 22's
+top (record `runs/run22.rst`) has no sign-off run yet; `make` at this commit builds run 22's levels.
 
-- Top setup -56.9 ps (63 endpoints, TNS -1.26 ns), on the AXI address multiply from `u_axi.sum_rows` into the address
-  queue. The clock arrivals are balanced (21 ps apart), but the launch and capture clock paths part at the tree's root,
-  and the 5% early and late derates on some 600 ps of latency each side cost about 90 ps, of which 30.8 ps comes
-  back as reconvergence pessimism. The tree builder's delay buffers on both sides of that split, and the gates' place
-  on the tree, are the next changes.
-- Top slew: 7 pins up to 599 ps at SS, on two nets along the south edge under the slices whose repair buffers stand at
-  the nets' ends, 179 um apart.
-- Flat timing: the same setup miss, and slice 3's partial sum inputs use 580 ps of their 562 ps budget (setup -15.5 ps).
+- Top setup: run 20's sign-off read -56.9 ps (63 endpoints, TNS -1.26 ns) on the AXI address path, which runs 21 and
+  22 took up at its causes. Run 22 places the read-address pins, the address queue and the address sums together north
+  of the offset banks, pulls the arbiter's select registers half way between the slices' miss inputs, and keeps 40 ps
+  of setup in hold repair: -6.8 ps at global route and -25.4 ps routed, before its ECO rounds.
+- Top slew: 7 pins up to 599 ps at SS in run 20, on two nets along the south edge under the slices. Run 21 reaches
+  slice 3's scan flops and test pins through the channel's repeaters instead; not yet judged at sign-off.
+- Flat timing: run 20's setup miss, and slice 3's partial sum inputs use 580 ps of their 562 ps budget (setup
+  -15.5 ps).
 - Mutants: the top's draw catches 25 of 30 against 26; mutant 19 is caught by `make bench`'s deal monitor, which the
   sign-off's mutant run cannot include (*Mutant survivors*).
-- The ECO top carries the frozen top's misses under its own rows.
+- The late change's ECO has passed sign-off only on run 19's slice; the ECO top carries the frozen top's misses under
+  its own rows.
 - Cell counts are 1.6 to 2.1 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- No `make signoff` from a clean checkout has been run, and no release has been made.
-- The project's own checks in run 20: scan shift passes on both final netlists (slice chains of 2,498 and 2,497
-  flops, top 11 chains), the four-state reset run passes on both synthesized netlists, `make hash-slack` passes
-  (297.9 ps), `make targets` passes (SLVT 13.7% and 11.4%, flat IR 2.36% and 2.09%), and flat timing fails as above.
+- No `make signoff` has run to its end from a clean checkout. Run 22 rebuilt the slice from sources to sign-off in
+  about four hours on 15 cores (three ECO rounds that each route every net again take half of it) and the top to its
+  first ECO round in under one hour more; the whole target takes longer than one working session.
+- The project's own checks: `make hash-slack` passes on run 22's slice (312.0 ps). In run 20 scan shift passed on
+  both final netlists (slice chains of 2,498 and 2,497 flops, top 11 chains), the four-state reset run on both
+  synthesized netlists and `make targets` (SLVT 13.7% and 11.4%, flat IR 2.36% and 2.09%); flat timing failed as
+  above. The scan shift, reset and flat-timing checks have not been run on run 22's databases.
