@@ -93,6 +93,8 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 22     dce_top     placement    -19.4       -0.13      not run    not run   not run   29,427   --      `run22.rst`
 22     dce_top     clock tree   +0.05       0.0        +6.6       not run   not run   --       --      `run22.rst`
 22     dce_top     global rte   -6.8        -0.008     -5.2       0         not run   --       --      `run22.rst`
+22     dce_top     detail rte   -25.4       --         -10.5      0         0         --       --      `run22.rst`
+22     dce_top     ECO round 3  +0.4        --         +5.4       --        0         --       --      `run22.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.

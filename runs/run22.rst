@@ -82,3 +82,29 @@ round, all on ``read_valid_reg`` into offset bank 3.
 
 The top's detailed routes now run at 12 threads (``route_threads``), since nothing else runs beside them in a
 sign-off build, and ``make -j2 signoff`` runs the slice's sign-off and the late change beside the top's flow.
+
+Top
+---
+
+The top was built from its synthesis on the rebuilt slice's final views. Its first global placement put the queue's
+registers at the same median as in the trials, so the three pulled groups landed where the trials had them: the queue
+at (3.0, 309.2) um beside the read-address pins, the select registers at (43.0, 185.9) um in the strip before slices 1
+and 2, the sums at (3.0, 319.4) um.
+
+=================  =========  =========  =========  ==========  ==========  ============================================
+Stage              setup ps   TNS ns     hold ps    overflow    violations  note
+=================  =========  =========  =========  ==========  ==========  ============================================
+placement          -19.4      -0.13      not run    not run     not run     29,427 cells
+clock tree         +0.05      0.0        +6.6       not run     not run
+global route       -6.8       -0.008     -5.2       0           not run     two endpoints, the select into the multiply
+detailed route     -25.4      --         -10.5      0           0           27 min at 12 threads (run 21: 47 min at 8)
+ECO round 1        -11.1      --         -15.4      --          0           112 slew buffers, 151 hold buffers, 25
+                                                                            cells resized; route 22 min
+ECO round 2        -0.5       --         +4.5       --          0           route 25 min
+ECO round 3        +0.4       --         +5.4       --          0           to +10 ps and a 10% slew margin; route 22 min
+Vt stage           +0.4       --         +6.3       --          --          one path under 5 ps, no cell to swap
+=================  =========  =========  =========  ==========  ==========  ============================================
+
+After detailed route the worst paths were slice 3's partial sum output into the collector's ``arrived_reg`` (through
+the channel) and slice 0's miss input into ``product_base``; after the first round the worst hold paths were the
+ring's configuration shift registers (``u_ring.cg_stride``), which the second round repaired.

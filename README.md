@@ -12,7 +12,7 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top routed](runs/dce_top_route.png)
 
-*`dce_top` routed (run 20), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
+*`dce_top` routed (run 22), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
 slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png`
 shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 22).*
 
@@ -24,8 +24,8 @@ passed sign-off on run 19's slice (`SIGNOFF PASS dce_slice_eco: 30 passed`, run 
 not yet been run on run 22's slice. The top's last sign-off is run 20's: its routing, DRC, LVS, hold, clock slew,
 port skew and reset paths pass, and it misses setup by 56.9 ps on the AXI address path, has 7 slew pins and catches 25
 of 30 mutants. Run 22's top, with the read-address pins and the address queue moved together and the hold repair
-keeping setup margin, reached -6.8 ps at global route and -25.4 ps routed (run 20: -36.4 ps and -76.0 ps); it has no
-final database or sign-off run yet. Every miss stands in `signoff/pending` with its cause. No release has been made.
+keeping setup margin, reached -6.8 ps at global route, -25.4 ps routed and +0.4 ps with hold +5.4 ps after its three
+ECO rounds (run 20: -36.4, -76.0 and -56.9 ps), in the flow's own timing. Every miss stands in `signoff/pending` with its cause. No release has been made.
 
 ## Targets and measured figures
 
@@ -48,7 +48,7 @@ are run 22's for the frozen slice (flow at commit efd0334) and run 20's for the 
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 22 (slice) and 20 (top) |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (run 22); top 25 and 18 (run 20, listed miss) | sign-off runs 22 and 20 |
 | top setup at SS | 0 ps | -56.9 ps, 63 of 13,217 endpoints, TNS -1.26 ns (run 19: -117.6 ps) | sign-off run 20 |
-| top setup by stage | -- | run 20: -9.1 ps after the tree, -36.4 ps after global route, -76.0 ps routed, -64.3, -66.6 and -56.9 ps after the three ECO rounds; run 22: +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed | runs 20 and 22 |
+| top setup by stage | -- | run 20: -9.1 ps after the tree, -36.4 ps after global route, -76.0 ps routed, -64.3, -66.6 and -56.9 ps after the three ECO rounds; run 22: +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed, -11.1, -0.5 and +0.4 ps after the three ECO rounds (hold +5.4 ps), no threshold-voltage change needed | runs 20 and 22 |
 | top hold | 0 ps | +7.1 ps at FF in both modes; `rst_n` to `load_ready` +48.0 ps | sign-off run 20 |
 | top routing | no overflow, clean detailed route | 0 overflow; 0 router violations, 0 shorts (run 19: 299 and 91) | run 20 |
 | top DRC and LVS | clean | pass | sign-off run 20 |
@@ -106,7 +106,8 @@ top (record `runs/run22.rst`) has no sign-off run yet; `make` at this commit bui
 - Top setup: run 20's sign-off read -56.9 ps (63 endpoints, TNS -1.26 ns) on the AXI address path, which runs 21 and
   22 took up at its causes. Run 22 places the read-address pins, the address queue and the address sums together north
   of the offset banks, pulls the arbiter's select registers half way between the slices' miss inputs, and keeps 40 ps
-  of setup in hold repair: -6.8 ps at global route and -25.4 ps routed, before its ECO rounds.
+  of setup in hold repair: -6.8 ps at global route, -25.4 ps routed and +0.4 ps after the third ECO round in the
+  flow's own timing.
 - Top slew: 7 pins up to 599 ps at SS in run 20, on two nets along the south edge under the slices. Run 21 reaches
   slice 3's scan flops and test pins through the channel's repeaters instead; not yet judged at sign-off.
 - Flat timing: run 20's setup miss, and slice 3's partial sum inputs use 580 ps of their 562 ps budget (setup
