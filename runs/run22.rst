@@ -108,3 +108,29 @@ Vt stage           +0.4       --         +6.3       --          --          one 
 After detailed route the worst paths were slice 3's partial sum output into the collector's ``arrived_reg`` (through
 the channel) and slice 0's miss input into ``product_base``; after the first round the worst hold paths were the
 ring's configuration shift registers (``u_ring.cg_stride``), which the second round repaired.
+
+The top's sign-off run (``signoff run signoff/dce_top.toml -j 8`` on the final database) meets setup at SS by +0.4 ps
+(``u_axi.select_y[5]_reg`` into ``u_axi.product_high[21]_reg``) and hold by +5.3 ps at FF, so the pending row of run
+20's setup miss, under which nothing failed, was removed. One slew pin is left, ``_24423_/Y`` (an INVx2 on bit 94 of a
+slice's request bus) at 322 ps against 320 ps: the third ECO round repaired slews to a 10% margin before its own route
+of every net. Routing, IR, LVS, clocks, equivalence, crossings, gate simulation and the RTL checks passed. The run's
+DRC, mutant, electrical and levels checks were still running when the session's time ran out, so run 22 has no top
+verdict, and the late change, the ECO top, flat timing and ``make targets`` were not run on run 22's databases.
+
+=================  =====================  =====================
+Top at sign-off    run 20                 run 22
+=================  =====================  =====================
+setup at SS        -56.9 ps (63 endpts)   +0.4 ps
+hold at FF         +7.1 ps                +5.3 ps
+slew over 320 ps   7 pins, up to 599 ps   1 pin, 322 ps
+=================  =====================  =====================
+
+Next
+----
+
+- The top's last slew pin: the Vt stage could also take the drivers of pins over the slew limit to the fastest
+  flavour, which moves no wire, or the third round could repair slews to a wider margin.
+- The late change's ECO on run 22's slice, the ECO top, flat timing (slice 3's partial sum inputs, 580 ps of 562 in
+  run 20) and ``make targets`` on run 22's databases.
+- A whole ``make -j2 signoff`` needs more than one session at the present speed: the slice's three full-route ECO
+  rounds (about 36 min each) are the largest part.

@@ -16,16 +16,17 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png`
 shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 22).*
 
-**`dce_slice` is signed off; `dce_top` is not.** Run 22 built every level again from an empty build folder on a new
+**`dce_slice` is signed off; `dce_top` is not.** Run 22 built both levels again from an empty build folder on a new
 machine, with the flow at commit efd0334. The rebuilt slice's whole `signoff run` gives `SIGNOFF PASS dce_slice: 29
 passed` (record `runs/run22.rst`). Its route is not run 19's, because the flow has changed since run 18 for both
-levels, and its last setup and hold misses were mended by the new threshold-voltage stage. The late change's ECO
-passed sign-off on run 19's slice (`SIGNOFF PASS dce_slice_eco: 30 passed`, run 20, record `runs/run20.rst`), and has
-not yet been run on run 22's slice. The top's last sign-off is run 20's: its routing, DRC, LVS, hold, clock slew,
-port skew and reset paths pass, and it misses setup by 56.9 ps on the AXI address path, has 7 slew pins and catches 25
-of 30 mutants. Run 22's top, with the read-address pins and the address queue moved together and the hold repair
-keeping setup margin, reached -6.8 ps at global route, -25.4 ps routed and +0.4 ps with hold +5.4 ps after its three
-ECO rounds (run 20: -36.4, -76.0 and -56.9 ps), in the flow's own timing. Every miss stands in `signoff/pending` with its cause. No release has been made.
+levels, and its last setup and hold misses were mended by the new threshold-voltage stage. The top, with the
+read-address pins, the address queue and the address sums moved together and hold repair keeping setup margin, now
+meets setup at sign-off (+0.4 ps against run 20's -56.9 ps) and hold (+5.3 ps at FF), and routing, IR, LVS, clocks,
+equivalence and crossings pass. Its sign-off run fails on one slew pin at 322 ps against 320 ps; its DRC, mutant,
+electrical and levels checks had not finished when this was written, so run 22 has no top verdict. The late change's
+ECO passed sign-off on run 19's slice (`SIGNOFF PASS dce_slice_eco: 30 passed`, run 20, record `runs/run20.rst`) and
+has not yet been run on run 22's slice. Every miss stands in `signoff/pending` with its cause. No release has been
+made.
 
 ## Targets and measured figures
 
@@ -47,9 +48,9 @@ are run 22's for the frozen slice (flow at commit efd0334) and run 20's for the 
 | hash to tag address slack (late change) | at least 80 ps | 312.0 ps | `make hash-slack`, run 22 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 22 (slice) and 20 (top) |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (run 22); top 25 and 18 (run 20, listed miss) | sign-off runs 22 and 20 |
-| top setup at SS | 0 ps | -56.9 ps, 63 of 13,217 endpoints, TNS -1.26 ns (run 19: -117.6 ps) | sign-off run 20 |
+| top setup at SS | 0 ps | +0.4 ps, `u_axi.select_y[5]_reg` into the row multiply (run 20: -56.9 ps, 63 endpoints) | sign-off run 22 |
 | top setup by stage | -- | run 20: -9.1 ps after the tree, -36.4 ps after global route, -76.0 ps routed, -64.3, -66.6 and -56.9 ps after the three ECO rounds; run 22: +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed, -11.1, -0.5 and +0.4 ps after the three ECO rounds (hold +5.4 ps), no threshold-voltage change needed | runs 20 and 22 |
-| top hold | 0 ps | +7.1 ps at FF in both modes; `rst_n` to `load_ready` +48.0 ps | sign-off run 20 |
+| top hold | 0 ps | +5.3 ps at FF in both modes, +11.8 ps at SS | sign-off run 22 |
 | top routing | no overflow, clean detailed route | 0 overflow; 0 router violations, 0 shorts (run 19: 299 and 91) | run 20 |
 | top DRC and LVS | clean | pass | sign-off run 20 |
 | top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.53% (10.7 mV); flat sums 2.36% and 2.09% against 3.0% (`make targets`) | sign-off run 20 |
@@ -100,16 +101,12 @@ something, and the layout pictures.
 
 ## Open items
 
-Each is a row of `signoff/pending` with its figure. The top's rows keep run 20's sign-off figures, because run 22's
-top (record `runs/run22.rst`) has no sign-off run yet; `make` at this commit builds run 22's levels.
+Each is a row of `signoff/pending` with its figure; `make` at this commit builds run 22's levels (record
+`runs/run22.rst`).
 
-- Top setup: run 20's sign-off read -56.9 ps (63 endpoints, TNS -1.26 ns) on the AXI address path, which runs 21 and
-  22 took up at its causes. Run 22 places the read-address pins, the address queue and the address sums together north
-  of the offset banks, pulls the arbiter's select registers half way between the slices' miss inputs, and keeps 40 ps
-  of setup in hold repair: -6.8 ps at global route, -25.4 ps routed and +0.4 ps after the third ECO round in the
-  flow's own timing.
-- Top slew: 7 pins up to 599 ps at SS in run 20, on two nets along the south edge under the slices. Run 21 reaches
-  slice 3's scan flops and test pins through the channel's repeaters instead; not yet judged at sign-off.
+- Top sign-off of run 22: setup and hold pass; one slew pin (`_24423_/Y`, an INVx2 on a slice's request bus) at 322
+  ps against 320 ps, moved by the third ECO round's own route after its repair. The run's DRC, mutant, electrical and
+  levels checks had not finished when this was written.
 - Flat timing: run 20's setup miss, and slice 3's partial sum inputs use 580 ps of their 562 ps budget (setup
   -15.5 ps).
 - Mutants: the top's draw catches 25 of 30 against 26; mutant 19 is caught by `make bench`'s deal monitor, which the
@@ -118,10 +115,11 @@ top (record `runs/run22.rst`) has no sign-off run yet; `make` at this commit bui
   its own rows.
 - Cell counts are 1.6 to 2.1 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- No `make signoff` has run to its end from a clean checkout. Run 22 rebuilt the slice from sources to sign-off in
-  about four hours on 15 cores (three ECO rounds that each route every net again take half of it) and the top to its
-  first ECO round in under one hour more; the whole target takes longer than one working session.
-- The project's own checks: `make hash-slack` passes on run 22's slice (312.0 ps). In run 20 scan shift passed on
-  both final netlists (slice chains of 2,498 and 2,497 flops, top 11 chains), the four-state reset run on both
-  synthesized netlists and `make targets` (SLVT 13.7% and 11.4%, flat IR 2.36% and 2.09%); flat timing failed as
-  above. The scan shift, reset and flat-timing checks have not been run on run 22's databases.
+- No `make signoff` has run to its end from a clean checkout. Run 22 rebuilt the slice from sources to its final
+  views in about 3 h 15 min on 15 cores (three ECO rounds that each route every net again take half of it), and the
+  top from synthesis to its final database and GDS in 2 h 30 min more, while the slice's sign-off ran beside it; the
+  whole target, with the late change and four sign-off runs, takes longer than one working session.
+- The project's own checks in run 22: `make hash-slack` passes (312.0 ps), scan shift passes on the slice's final
+  netlist (chains of 2,498 and 2,497 flops), and the four-state reset run passes on both synthesized netlists. Scan
+  shift on the top's final netlist, `make targets` and flat timing have not been run on run 22's databases; in run 20
+  the first two passed (SLVT 13.7% and 11.4%, flat IR 2.36% and 2.09%) and flat timing failed as above.
