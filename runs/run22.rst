@@ -113,9 +113,12 @@ The top's sign-off run (``signoff run signoff/dce_top.toml -j 8`` on the final d
 (``u_axi.select_y[5]_reg`` into ``u_axi.product_high[21]_reg``) and hold by +5.3 ps at FF, so the pending row of run
 20's setup miss, under which nothing failed, was removed. One slew pin is left, ``_24423_/Y`` (an INVx2 on bit 94 of a
 slice's request bus) at 322 ps against 320 ps: the third ECO round repaired slews to a 10% margin before its own route
-of every net. Routing, IR, LVS, clocks, equivalence, crossings, gate simulation and the RTL checks passed. The run's
-DRC, mutant, electrical and levels checks were still running when the session's time ran out, so run 22 has no top
-verdict, and the late change, the ECO top, flat timing and ``make targets`` were not run on run 22's databases.
+of every net. The whole run gives ``SIGNOFF FAIL dce_top (not signed off): 26 passed; failed: slack, record; open:
+mutants, electrical`` (excerpt in ``runs/run22_signoff_top.txt``): DRC, LVS, routing, IR (VDD 1.77%), clocks, levels,
+equivalence, crossings, gate simulation and the RTL checks pass. Its two failures are records: the run started before
+the setup row was removed from ``signoff/pending``, and ``runs/signoff.csv`` held run 20's setup slack; both now hold
+run 22's. Its open items are the slew pin and the mutants (25 of 30). Scan shift passes on the top's final netlist
+(11 chains). The late change, the ECO top, flat timing and ``make targets`` were not run on run 22's databases.
 
 =================  =====================  =====================
 Top at sign-off    run 20                 run 22

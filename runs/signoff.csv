@@ -19,19 +19,19 @@ dce_top,bench_fills_per_sample,0.571
 dce_top,bench_pixel_cycles,9
 dce_top,bench_sample_cycles,4
 dce_top,bench_wide_map_pixel_cycles,10.503
-dce_top,cell_area_um2,5120.92
+dce_top,cell_area_um2,5113.75
 dce_top,core_area_um2,174469
 dce_top,die_area_um2,178098
 dce_top,excepted_endpoints,844
 dce_top,exceptions,10
-dce_top,hold_slack_ns,0.007064
+dce_top,hold_slack_ns,0.005315
 dce_top,max_delays_ns,0.937
 dce_top,period_ns,0.937
-dce_top,power_mw,360.898
-dce_top,setup_slack_ns,-0.056863
+dce_top,power_mw,360.824
+dce_top,setup_slack_ns,0.000411
 dce_top,synth_cells,25362
-dce_top,timed_endpoints,26680
-dce_top,wire_length_um,596470
+dce_top,timed_endpoints,26678
+dce_top,wire_length_um,587680
 dce_slice_eco,bench_fills_per_sample,0.227
 dce_slice_eco,bench_pixel_cycles,9
 dce_slice_eco,bench_sample_cycles,4

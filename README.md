@@ -22,8 +22,10 @@ passed` (record `runs/run22.rst`). Its route is not run 19's, because the flow h
 levels, and its last setup and hold misses were mended by the new threshold-voltage stage. The top, with the
 read-address pins, the address queue and the address sums moved together and hold repair keeping setup margin, now
 meets setup at sign-off (+0.4 ps against run 20's -56.9 ps) and hold (+5.3 ps at FF), and routing, IR, LVS, clocks,
-equivalence and crossings pass. Its sign-off run fails on one slew pin at 322 ps against 320 ps; its DRC, mutant,
-electrical and levels checks had not finished when this was written, so run 22 has no top verdict. The late change's
+equivalence and crossings pass. Its whole sign-off run (`runs/run22_signoff_top.txt`) gives `SIGNOFF FAIL dce_top: 26
+passed`: DRC, LVS, routing, IR, clocks, levels, equivalence and the RTL checks pass, its open items are the mutants
+(25 of 30) and one slew pin at 322 ps against 320 ps, and its two failures were its records, the pending setup row
+under which nothing failed any more and run 20's figures in `runs/signoff.csv`, both since brought up to run 22. The late change's
 ECO passed sign-off on run 19's slice (`SIGNOFF PASS dce_slice_eco: 30 passed`, run 20, record `runs/run20.rst`) and
 has not yet been run on run 22's slice. Every miss stands in `signoff/pending` with its cause. No release has been
 made.
@@ -51,19 +53,19 @@ are run 22's for the frozen slice (flow at commit efd0334) and run 20's for the 
 | top setup at SS | 0 ps | +0.4 ps, `u_axi.select_y[5]_reg` into the row multiply (run 20: -56.9 ps, 63 endpoints) | sign-off run 22 |
 | top setup by stage | -- | run 20: -9.1 ps after the tree, -36.4 ps after global route, -76.0 ps routed, -64.3, -66.6 and -56.9 ps after the three ECO rounds; run 22: +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed, -11.1, -0.5 and +0.4 ps after the three ECO rounds (hold +5.4 ps), no threshold-voltage change needed | runs 20 and 22 |
 | top hold | 0 ps | +5.3 ps at FF in both modes, +11.8 ps at SS | sign-off run 22 |
-| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations, 0 shorts (run 19: 299 and 91) | run 20 |
-| top DRC and LVS | clean | pass | sign-off run 20 |
-| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.53% (10.7 mV); flat sums 2.36% and 2.09% against 3.0% (`make targets`) | sign-off run 20 |
-| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 37.9 ps, slew 33.4 ps (run 19: 74.1 ps on 13 pins) | sign-off run 20 |
+| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations | sign-off run 22 |
+| top DRC and LVS | clean | pass | sign-off run 22 |
+| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV) in run 22; VSS 1.53% and flat sums 2.36% and 2.09% against 3.0% (`make targets`) in run 20 | sign-off runs 22 and 20 |
+| top clocks | port skew 46.9 ps, slew 60 ps at TT | pass; clock slew 37.3 ps | sign-off run 22 |
 | flat timing, both levels | 0 ps | setup -56.9 ps at SS (79 endpoints, the top's AXI address paths); func FF, shift SS and shift FF pass | `make flat-timing`, run 20 |
 | flat timing, ECO levels | 0 ps | setup -56.9 ps at SS (79 endpoints), func FF, shift SS and shift FF pass; slice 3's psum inputs 580 ps of 562 | `make flat-timing-eco`, run 20 |
 | slice port budgets | met in flat timing | every budget of every slice but slice 3's psum inputs, 580 ps of 562 (setup -15.5 ps) | `make flat-timing`, run 20 |
 | cells, slice | about 26,000 | 41,204 placed, 36,524 at sign-off without buffers and ties (`COLUMNS` = 2) | run 22 |
-| cells, top's own logic | about 14,000 | 29,193 placed (1,158 channel repeaters, 359 relay registers) | runs 19 and 20 |
+| cells, top's own logic | about 14,000 | 29,427 placed | run 22 |
 | slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | sign-off run 22 |
 | top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 19 |
 | slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | sign-off run 22 |
-| engine power at TT | -- | 360.9 mW, most of it the SRAMs and the four slices (estimates) | sign-off run 20 |
+| engine power at TT | -- | 360.8 mW, most of it the SRAMs and the four slices (estimates) | sign-off run 22 |
 | ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 12 resized (Vt swaps), 0 moved; 25,424 nets rerouted (every signal net, since the route that keeps unchanged wires stalled) | `signoff run signoff/dce_slice_eco.toml`, run 20 |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +6.1 ps, hold +7.5 ps (on run 19's slice; not yet run on run 22's) | sign-off run 20 |
 | ECO top | the frozen top's figures | the frozen top's misses (setup -56.9 ps, 7 slew pins, mutants 25 of 30); routing, DRC, LVS, clocks, hold and levels pass; IR VDD 1.77%, VSS 1.53%; power 361.3 mW | sign-off run 20 |
@@ -105,8 +107,7 @@ Each is a row of `signoff/pending` with its figure; `make` at this commit builds
 `runs/run22.rst`).
 
 - Top sign-off of run 22: setup and hold pass; one slew pin (`_24423_/Y`, an INVx2 on a slice's request bus) at 322
-  ps against 320 ps, moved by the third ECO round's own route after its repair. The run's DRC, mutant, electrical and
-  levels checks had not finished when this was written.
+  ps against 320 ps, moved by the third ECO round's own route after its repair.
 - Flat timing: run 20's setup miss, and slice 3's partial sum inputs use 580 ps of their 562 ps budget (setup
   -15.5 ps).
 - Mutants: the top's draw catches 25 of 30 against 26; mutant 19 is caught by `make bench`'s deal monitor, which the
@@ -119,7 +120,7 @@ Each is a row of `signoff/pending` with its figure; `make` at this commit builds
   views in about 3 h 15 min on 15 cores (three ECO rounds that each route every net again take half of it), and the
   top from synthesis to its final database and GDS in 2 h 30 min more, while the slice's sign-off ran beside it; the
   whole target, with the late change and four sign-off runs, takes longer than one working session.
-- The project's own checks in run 22: `make hash-slack` passes (312.0 ps), scan shift passes on the slice's final
-  netlist (chains of 2,498 and 2,497 flops), and the four-state reset run passes on both synthesized netlists. Scan
-  shift on the top's final netlist, `make targets` and flat timing have not been run on run 22's databases; in run 20
-  the first two passed (SLVT 13.7% and 11.4%, flat IR 2.36% and 2.09%) and flat timing failed as above.
+- The project's own checks in run 22: `make hash-slack` passes (312.0 ps), scan shift passes on both final netlists
+  (slice chains of 2,498 and 2,497 flops, top 11 chains), and the four-state reset run passes on both synthesized
+  netlists. `make targets` and flat timing have not been run on run 22's databases; in run 20 the first passed (SLVT
+  13.7% and 11.4%, flat IR 2.36% and 2.09%) and flat timing failed as above.
