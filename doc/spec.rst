@@ -91,7 +91,9 @@ setup on the paths that it buffers, because a hold buffer on the queue's pop cos
 After the three timing ECO rounds on the routed database, each with a route of every signal net, a last stage changes
 only threshold voltages: cells on paths under 5 ps of setup take the fastest flavour of the same cell, and cells on
 paths that miss hold, registers included, a slower one, where the setup through the cell stays at 5 ps or at the worst
-left. The flavours differ only in their implant layers, so no cell or wire moves.
+left. Drivers of nets within 2% of the 320 ps slew limit take the fastest flavour as well, which drives harder: on
+run 22's top, an RVT inverter on a slice's request bus kept 322 ps after the third round's route. The flavours differ
+only in their implant layers, so no cell or wire moves.
 
 Resets are synchronous throughout, because the kit's scan flops have no asynchronous clear. ``rst_n`` and
 ``ring_rst_n`` each enter a two-stage synchronizer (``dce_reset_sync``) at the top, and ``test_mode`` bypasses both.

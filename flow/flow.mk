@@ -156,9 +156,9 @@ $(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/7_final.odb $(FLOW_SCRIPTS)/gds_wire_en
 $(2)-cts: $(BUILD)/$(1)/5_cts.odb
 $(2)-grt: $(BUILD)/$(1)/6_grt.odb
 $(2)-route: $(BUILD)/$(1)/6_route.odb
-$(2)-eco: $(BUILD)/$(1)/6_vt.odb
+$(2)-timing-eco: $(BUILD)/$(1)/6_vt.odb
 $(2)-final: $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.gds
-.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-timing-eco $(2)-final
 endef
 
 # The slice's hand-off views come from its final database. VIEW_STAGE=4_place

@@ -20,6 +20,7 @@ set stage_start [clock milliseconds]
 #   VT_INPUT          checkpoint read, with VT_INPUT.spef beside it
 #   VT_OUTPUT         checkpoint written
 #   VT_SETUP_MARGIN   ps, the slack aimed for (default 5)
+#   VT_SLEW_MARGIN    percent under the slew limit at which a driver is swapped (default 2)
 set vt_input $::env(VT_INPUT)
 set vt_output $::env(VT_OUTPUT)
 set setup_target [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 5.0}]
@@ -214,12 +215,76 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
+puts [format "vt swap: %d cells swapped for hold, worst hold %.1f ps" [llength $hold_swapped] [worst min]]
+log_step vt_swap_hold
+
+# SLEWS
+# A pin within VT_SLEW_MARGIN percent of the slew limit takes its driver's
+# fastest flavour, which has the same footprint and a stronger output stage.
+# Run 22's top kept one RVT inverter on a slice's request bus at 322 ps of
+# 320 after the third round's route. A swap stays where it lowers the net's
+# worst slew, keeps the hold slack through the cell above the hold floor and
+# leaves the worst setup slack no lower than it found it.
+set slew_margin [expr {[info exists ::env(VT_SLEW_MARGIN)] ? $::env(VT_SLEW_MARGIN) : 2.0}]
+with_output_to_variable slew_report { report_check_types -max_slew }
+if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $slew_report -> worst_pin slew_limit worst_slew]} {
+  error "vt swap: no slew check in the report:\n$slew_report"
+}
+set slew_threshold [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+puts [format "vt swap: worst slew %.1f ps at %s, limit %.1f ps, threshold %.1f ps" $worst_slew $worst_pin $slew_limit $slew_threshold]
+
+proc net_slew {net} {
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set value [get_property $pin slew_max]
+    if {$value ne "" && $value > $slew} {
+      set slew $value
+    }
+  }
+  return $slew
+}
+
+set slew_swapped {}
+set slew_nets {}
+foreach pin [get_pins */*] {
+  set value [get_property $pin slew_max]
+  if {$value ne "" && $value > $slew_threshold} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] > 0} {
+      dict set slew_nets [get_full_name $net] 1
+    }
+  }
+}
+foreach net_name [dict keys $slew_nets] {
+  set net [get_nets $net_name]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell_name [get_full_name [get_cells -of_objects $driver]]
+    set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+    set new [faster_master $inst]
+    if {$new eq "NULL" || $new eq ""} {
+      puts "vt swap: $net_name at [format %.1f [net_slew $net]] ps, driver $cell_name has no faster flavour"
+      continue
+    }
+    set old [$inst getMaster]
+    set slew_old [net_slew $net]
+    set setup_old [worst max]
+    $inst swapMaster $new
+    set slew_new [net_slew $net]
+    set setup_new [worst max]
+    if {$slew_new < $slew_old && [min_slack_through [get_cells $cell_name]] >= $hold_limit
+        && $setup_new >= min($setup_old, $setup_target)} {
+      lappend slew_swapped [list $cell_name [$old getName] [$new getName] [format %.1f $slew_old] [format %.1f $slew_new]]
+    } else {
+      $inst swapMaster $old
+    }
+  }
+}
 set hold_after [worst min]
 hold_view 0
 set setup_after [worst max]
-puts [format "vt swap: %d cells swapped for setup and %d for hold, setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
-  [llength $swapped] [llength $hold_swapped] $setup_after $setup_before $hold_after $hold_before]
-log_step vt_swap_hold
+puts [format "vt swap: %d cells swapped for setup, %d for hold and %d for slew, setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
+  [llength $swapped] [llength $hold_swapped] [llength $slew_swapped] $setup_after $setup_before $hold_after $hold_before]
+log_step vt_swap_slew
 
 set handle [open $reports/${vt_output}_swaps.txt w]
 puts $handle [format "setup %.1f ps (was %.1f), hold %.1f ps (was %.1f), target %.1f ps" \
@@ -230,6 +295,10 @@ foreach item $swapped {
 }
 puts $handle "cells swapped for hold: [llength $hold_swapped]"
 foreach item $hold_swapped {
+  puts $handle "  $item"
+}
+puts $handle "cells swapped for slew: [llength $slew_swapped] (instance, master before, master after, net slew before and after in ps)"
+foreach item $slew_swapped {
   puts $handle "  $item"
 }
 close $handle
