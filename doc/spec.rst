@@ -451,28 +451,28 @@ Slice ports                 Slice's share of the cycle    Top's share, from the 
 every other port            40% (375 ps)                  60% (562 ps)
 ==========================  ============================  ================================================
 
-These are the budgets that the slice is closed to. Flat timing of run 20 (``make flat-timing`` on both levels' sign-off
-netlists and parasitics, at SS in the func mode) gives the top's share used at each slice's input port groups, in ps
-after the mean clock arrival at the slice's registers; the figures rest on the SRAMs' typical-only views and are
-estimates:
+These are the budgets that the slice is closed to. Flat timing in run 23 (``make flat-timing`` on run 22's two
+sign-off runs' netlists and parasitics, at SS in the func mode) gives the top's share used at each slice's input port
+groups, in ps after the mean clock arrival at the slice's registers; the figures rest on the SRAMs' typical-only views
+and are estimates:
 
 ==============  ========  ========  ========  ========  ========  ========
 Slice inputs    req       wgt       miss      fill      psum      ctl
 ==============  ========  ========  ========  ========  ========  ========
 budget          562       609       562       609       562       562
-slice 0         304       369       211       252       187       162
-slice 1         308       316       222       354       306       126
-slice 2         408       329       247       516       190       159
-slice 3         279       531       506       329       580       429
+slice 0         290       309       339       405       247       142
+slice 1         189       322       281       367       258       163
+slice 2         359       327       189       382       189       153
+slice 3         320       547       500       310       562       443
 ==============  ========  ========  ========  ========  ========  ========
 
-Every slice keeps every output budget, and every input budget but one: slice 3's partial sum inputs use 580 ps of their
-562 ps, with -15.5 ps of setup in flat timing (run 19: 535 ps; its psum outputs, 569 ps then, use 556 ps now). Run 17
+Every slice keeps every input and output budget. Slice 3's partial sum inputs use their whole 562 ps, with +3.6 ps of
+setup left in flat timing (run 20: 580 ps and -15.5 ps; run 19: 535 ps). Run 17
 had slice 3's inputs 40 to 155 ps over, because the top's tree was balanced to a fixed slice insertion of 312 ps where
 the routed slice reads 287.4 ps, and because its buses crossed the channel between slices 1 and 2 with three repeaters
-and no register. The top's tree now follows the insertion that the slice's views state (250.0 ps in runs 19 and 20),
+and no register. The top's tree now follows the insertion that the slice's views state (247.8 ps in run 22),
 and the request and fill buses pass the slice 3 relays beside slice 3's pins (section "RTL freeze"): slice 3's requests
-use 279 ps and its fills 329 ps, against run 18's 676 and 609 ps, when the relays, meant for the channel's mouth, had
+use 320 ps and its fills 310 ps, against run 18's 676 and 609 ps, when the relays, meant for the channel's mouth, had
 been placed in the west column.
 
 Sizing by COLUMNS

@@ -95,6 +95,11 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 22     dce_top     global rte   -6.8        -0.008     -5.2       0         not run   --       --      `run22.rst`
 22     dce_top     detail rte   -25.4       --         -10.5      0         0         --       --      `run22.rst`
 22     dce_top     ECO round 3  +0.4        --         +5.4       --        0         --       --      `run22.rst`
+22     dce_slice   sign-off     +7.0        0.0        +6.3       0         0         45,703   6,058   `run22.rst`
+23     dce_top     Vt stage     +0.4        --         +6.3       --        --        --       --      `run23.rst`
+23     dce_top     sign-off     +0.4        0.0        +5.3       0         0         32,618   5,114   `run23.rst`
+23     dce_slice   late change  +6.5        --         +3.8       --        0         --       --      `run23.rst` (n)
+23     dce_slice   sign-off     +6.5        0.0        +3.8       0         0         45,709   6,059   `run23.rst` (n)
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -125,6 +130,8 @@ registers, and the 299 violations stand over weight copies 1 and 3 (91 shorts).
 (l) the late change's ECO slice, ``SIGNOFF PASS`` (30 passed).
 
 (m) the session ended during the second ECO round; run 21 has no final database or sign-off run.
+
+(n) the late change's ECO slice on run 22's frozen slice, ``SIGNOFF PASS`` (30 passed).
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

@@ -36,32 +36,32 @@ dce_slice_eco,bench_fills_per_sample,0.227
 dce_slice_eco,bench_pixel_cycles,9
 dce_slice_eco,bench_sample_cycles,4
 dce_slice_eco,bench_wide_map_pixel_cycles,9.401
-dce_slice_eco,cell_area_um2,6108.51
+dce_slice_eco,cell_area_um2,6059.2
 dce_slice_eco,core_area_um2,22200.4
 dce_slice_eco,die_area_um2,23517.5
 dce_slice_eco,excepted_endpoints,0
 dce_slice_eco,exceptions,2
-dce_slice_eco,hold_slack_ns,0.007477
+dce_slice_eco,hold_slack_ns,0.003838
 dce_slice_eco,period_ns,0.937
-dce_slice_eco,power_mw,74.3545
-dce_slice_eco,setup_slack_ns,0.006093
+dce_slice_eco,power_mw,74.3194
+dce_slice_eco,setup_slack_ns,0.006539
 dce_slice_eco,synth_cells,39861
 dce_slice_eco,timed_endpoints,22290
-dce_slice_eco,wire_length_um,400266
+dce_slice_eco,wire_length_um,397810
 dce_top_eco,bench_fills_per_sample,0.227
 dce_top_eco,bench_pixel_cycles,9
 dce_top_eco,bench_sample_cycles,4
 dce_top_eco,bench_wide_map_pixel_cycles,9.401
-dce_top_eco,cell_area_um2,5120.92
+dce_top_eco,cell_area_um2,5113.75
 dce_top_eco,core_area_um2,174469
 dce_top_eco,die_area_um2,178098
 dce_top_eco,excepted_endpoints,844
 dce_top_eco,exceptions,10
-dce_top_eco,hold_slack_ns,0.007064
+dce_top_eco,hold_slack_ns,0.005315
 dce_top_eco,max_delays_ns,0.937
 dce_top_eco,period_ns,0.937
 dce_top_eco,power_mw,361.3
-dce_top_eco,setup_slack_ns,-0.056863
+dce_top_eco,setup_slack_ns,0.000411
 dce_top_eco,synth_cells,25362
-dce_top_eco,timed_endpoints,26680
-dce_top_eco,wire_length_um,596470
+dce_top_eco,timed_endpoints,26678
+dce_top_eco,wire_length_um,587680

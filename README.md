@@ -79,7 +79,7 @@ are run 22's for the frozen slice (flow at commit efd0334) and run 20's for the 
 | `make model` | the Murphi models of the slice's cache protocol (needs rumur, not run in CI) |
 | `make slice-place`, `make slice-views` | the slice's flow through placement, and its LEF and Liberty views (from the final database, or from the placed one with `VIEW_STAGE=4_place`) |
 | `make top-place` | the top's flow through placement, on the slice's views |
-| `make slice-final`, `make top-final` | each level through clock tree, global and detailed routing and a timing ECO on the extracted routed database to its final database and GDS (`*-cts`, `*-grt`, `*-route`, `*-eco` stop earlier) |
+| `make slice-final`, `make top-final` | each level through clock tree, global and detailed routing and a timing ECO on the extracted routed database to its final database and GDS (`*-cts`, `*-grt`, `*-route`, `*-timing-eco` stop earlier) |
 | `make -j2 signoff` | both levels from the sources to GDS, the slice's views from its final database, then the late change's ECO on the frozen slice and the top on the ECO slice, the whole `signoff run` of each of the four configurations (each slice's before its top's, the slice's runs beside the top's flow), then the project's own checks below; hours, outside CI |
 | `make eco-src`, `make eco-bench` | the late change: copies the RTL, model, bench and cases into `build/eco/src`, applies the patches in `eco/`, and runs the bench on the copy |
 | `make slice-eco`, `make top-eco` | the ECO script on the frozen slice's final database (database, GDS, `*-views` for its views), and the top on the ECO slice |
