@@ -42,11 +42,14 @@ SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing flat-timing-eco targets has
 SIGNOFF_CONFIGS := dce_slice dce_top dce_slice_eco dce_top_eco
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 
-# $(call signoff_run,CONFIG,PREREQUISITES) writes the run's exit status.
+# $(call signoff_run,CONFIG,PREREQUISITES) writes the run's verdict (PASS,
+# OPEN, FAIL or ERROR). SIGNOFF OPEN exits 0 but is not signed off, so the
+# verdict is read from the run's last line rather than from its exit status.
 define signoff_run
 $(SIGNOFF_STATUS)/$(1): $(2)
 	@mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/$(1).toml -j 6; echo $$$$? > $$@
+	signoff run signoff/$(1).toml -j 6 2>&1 | tee $(SIGNOFF_STATUS)/$(1).log; \
+	  grep '^SIGNOFF ' $(SIGNOFF_STATUS)/$(1).log | tail -n 1 | cut -d ' ' -f 2 > $$@
 endef
 $(eval $(call signoff_run,dce_slice,slice-final slice-views))
 $(eval $(call signoff_run,dce_top,top-final $(SIGNOFF_STATUS)/dce_slice))
@@ -55,10 +58,18 @@ $(eval $(call signoff_run,dce_top_eco,top-eco top-eco-views $(SIGNOFF_STATUS)/dc
 
 signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_STATUS)/$(config))
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		if [ "$$(cat $(SIGNOFF_STATUS)/$$config)" != 0 ]; then echo "signoff: $$config did not pass"; status=1; fi; \
-	done; \
+	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
 	$(MAKE) -k SCAN_NETLIST=7_final.v $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: signoff
+# Only SIGNOFF PASS is signed off. A missing or empty verdict fails too.
+signoff-verdicts:
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		verdict=$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null); \
+		echo "signoff: $$config $${verdict:-no verdict}"; \
+		if [ "$$verdict" != PASS ]; then status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: signoff signoff-verdicts

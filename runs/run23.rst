@@ -86,3 +86,31 @@ configurations, and the two ECO top rows of run 20's misses, under which nothing
 ``func``, hold +1.9 ps at FF, and every budget of every slice kept. ``make targets`` passes: SLVT 13.9% in the slice
 and 12.3% in the top, IR shares as at sign-off, flat IR sums 2.36% (VDD) and 2.04% (VSS) against 3.0%, and both
 floorplan checks.
+
+Release run
+-----------
+
+With every record brought up to date, ``make -j2 signoff`` ran at commit f6fa6fe in the checkout whose build folder
+held runs 22 and 23, which make found up to date by content, so no stage of either level ran again. It ran the four
+whole sign-off runs, each slice's before its top's, and then the project's own checks:
+
+==================  ==========================================================  =====================================
+Configuration       Verdict                                                     Excerpt
+==================  ==========================================================  =====================================
+``dce_slice``       ``SIGNOFF PASS``, 29 passed                                 ``runs/run23_release_dce_slice.txt``
+``dce_top``         ``SIGNOFF OPEN``, 29 passed, open: mutants                  ``runs/run23_release_dce_top.txt``
+``dce_slice_eco``   ``SIGNOFF PASS``, 30 passed                                 ``runs/run23_release_dce_slice_eco.txt``
+``dce_top_eco``     ``SIGNOFF OPEN``, 29 passed, open: mutants                  ``runs/run23_release_dce_top_eco.txt``
+==================  ==========================================================  =====================================
+
+The project's own checks all pass: scan shift through every chain of both final netlists (slice 2 chains, top 11),
+the four-state reset run on both synthesized netlists, ``make flat-timing`` and ``make flat-timing-eco`` (both modes
+at SS and FF, setup +0.4 ps, hold +1.7 and +1.9 ps), ``make targets`` and ``make hash-slack`` (312.0 ps against the
+80 ps reserve).
+
+The target itself ended with status 0, because it judged each sign-off run by its exit status, which is 0 for SIGNOFF
+OPEN as well. It now reads each run's verdict line and fails on anything but SIGNOFF PASS (``signoff-verdicts``, seen
+to fail on the release run's four verdicts and on a missing one); no whole run has been made with the change.
+
+``make handoff`` then gathered all 44 views of both designs and both levels into ``build/handoff``. Because the top
+has an open item, ``signoff run --release`` was not run. A ``make signoff`` from an empty build folder was not made.

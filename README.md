@@ -12,63 +12,88 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top routed](runs/dce_top_route.png)
 
-*`dce_top` routed (run 22), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
-slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png`
-shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 22).*
+*`dce_top` routed (run 22, the final database of run 23 differs only in 17 threshold-voltage swaps), 410.724 x
+433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four slices (their M6 supply straps in
+violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png` shows the top's M7 to M9
+grid, `runs/dce_slice_route.png` the routed slice (run 22).*
 
-**`dce_slice` is signed off; `dce_top` is not.** Run 22 built both levels again from an empty build folder on a new
-machine, with the flow at commit efd0334. The rebuilt slice's whole `signoff run` gives `SIGNOFF PASS dce_slice: 29
-passed` (record `runs/run22.rst`). Its route is not run 19's, because the flow has changed since run 18 for both
-levels, and its last setup and hold misses were mended by the new threshold-voltage stage. The top, with the
-read-address pins, the address queue and the address sums moved together and hold repair keeping setup margin, now
-meets setup at sign-off (+0.4 ps against run 20's -56.9 ps) and hold (+5.3 ps at FF), and routing, IR, LVS, clocks,
-equivalence and crossings pass. Its whole sign-off run (`runs/run22_signoff_top.txt`) gives `SIGNOFF FAIL dce_top: 26
-passed`: DRC, LVS, routing, IR, clocks, levels, equivalence and the RTL checks pass, its open items are the mutants
-(25 of 30) and one slew pin at 322 ps against 320 ps, and its two failures were its records, the pending setup row
-under which nothing failed any more and run 20's figures in `runs/signoff.csv`, both since brought up to run 22. The late change's
-ECO passed sign-off on run 19's slice (`SIGNOFF PASS dce_slice_eco: 30 passed`, run 20, record `runs/run20.rst`) and
-has not yet been run on run 22's slice. Every miss stands in `signoff/pending` with its cause. No release has been
-made.
+**`dce_slice` and the late change's `dce_slice` are signed off; `dce_top` and its ECO configuration are not.** The
+release run, `make -j2 signoff` at commit f6fa6fe (record `runs/run23.rst`), gives:
+
+| Configuration | Verdict | Open |
+|---|---|---|
+| `dce_slice` | `SIGNOFF PASS`, 29 passed (`runs/run23_release_dce_slice.txt`) | -- |
+| `dce_top` | `SIGNOFF OPEN`, 29 passed (`runs/run23_release_dce_top.txt`) | mutants, 25 of 30 caught against 26 (`signoff/pending`) |
+| `dce_slice_eco` | `SIGNOFF PASS`, 30 passed (`runs/run23_release_dce_slice_eco.txt`) | -- |
+| `dce_top_eco` | `SIGNOFF OPEN`, 29 passed (`runs/run23_release_dce_top_eco.txt`) | mutants, as the frozen top |
+| own checks | all pass: scan shift and four-state reset at both levels, flat timing and flat timing of the ECO levels (both modes, SS and FF), targets, hash reserve (312.0 ps) | -- |
+
+The top meets every timing, electrical, clock, power, IR, DRC, LVS and routing check; its one open item is the mutant
+score, where mutant 19 (the generator's slice arbiter) survives because it changes only timing that the top's ports do
+not show, and `make bench`'s deal monitor, which catches it, looks inside the design (*Mutant survivors*). Because an
+open item remains, `signoff run --release` was not run. At f6fa6fe, `make signoff` judged each run by its exit
+status, which is 0 for SIGNOFF OPEN, so that run ended with status 0; the target now reads each run's verdict and fails
+on anything but SIGNOFF PASS (`make signoff-verdicts`, which fails on the release run's verdicts).
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) holds the frozen design and the late change as an ECO on it, with the figures of the release
+run above. In it:
+
+- the RTL, testbench, reference model and protocol models, frozen at the specification's RTL freeze;
+- the Yosys and OpenROAD flow of both levels from synthesis to GDS, with three timing ECO rounds and a
+  threshold-voltage stage on the routed databases;
+- the late change (the channel-group bits folded into the set hash) as a patch in `eco/` and an ECO script on the
+  frozen slice's final database, with its own sign-off configurations at both levels;
+- `make handoff`, which builds the views for chip integration (*Integration of guangxi-dce*).
+
+Open in it: the top's mutant score (both configurations), and the limits of the build described under *Open items*.
+The make run that gave its figures reused the build folder of runs 22 and 23, whose stages make found up to date by
+content at the release commit; a run from an empty build folder was not made in this release (it takes longer than
+one working session), and the slice's clock-tree stage is not exactly repeatable (`runs/run23.rst`).
 
 ## Targets and measured figures
 
 Slacks, power and IR drop rest on the SRAMs' typical-only views and power estimates, so they are estimates. Figures
-are run 22's for the frozen slice (flow at commit efd0334) and run 20's for the top and the late change (flow at commit
-1d92c45) unless a row says otherwise; the records give each stage.
+are the release run's (commit f6fa6fe, on run 22's slice and run 23's top) unless a row says otherwise; the
+records give each stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, sign-off run 22 |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, sign-off run 22 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (`runs/run22_signoff_slice.txt`) | `signoff run signoff/dce_slice.toml`, run 22 |
-| slice setup at SS, extracted | 0 ps | +7.0 ps | sign-off run 22 |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, release run |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, release run |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | release run |
+| slice setup at SS, extracted | 0 ps | +7.0 ps | release run |
 | slice setup by stage | -- | -76.7 ps at global route, -91.0 ps routed, -15.8, -3.8 and -6.9 ps after the three ECO rounds, +7.0 ps after the threshold-voltage stage | run 22 |
-| slice hold at SS and FF | 0 ps | +6.3 ps at FF, after one register's threshold voltage was raised | sign-off run 22 |
-| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 307.3 ps; 37.8 ps; 25.5 ps | sign-off run 22 |
-| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | sign-off run 22 |
-| slice DRC, LVS, routing | clean | pass; 0 router violations | sign-off run 22 |
-| hash to tag address slack (late change) | at least 80 ps | 312.0 ps | `make hash-slack`, run 22 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off runs 22 (slice) and 20 (top) |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (run 22); top 25 and 18 (run 20, listed miss) | sign-off runs 22 and 20 |
-| top setup at SS | 0 ps | +0.4 ps, `u_axi.select_y[5]_reg` into the row multiply (run 20: -56.9 ps, 63 endpoints) | sign-off run 22 |
-| top setup by stage | -- | run 20: -9.1 ps after the tree, -36.4 ps after global route, -76.0 ps routed, -64.3, -66.6 and -56.9 ps after the three ECO rounds; run 22: +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed, -11.1, -0.5 and +0.4 ps after the three ECO rounds (hold +5.4 ps), no threshold-voltage change needed | runs 20 and 22 |
-| top hold | 0 ps | +5.3 ps at FF in both modes, +11.8 ps at SS | sign-off run 22 |
-| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations | sign-off run 22 |
-| top DRC and LVS | clean | pass | sign-off run 22 |
-| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV) in run 22; VSS 1.53% and flat sums 2.36% and 2.09% against 3.0% (`make targets`) in run 20 | sign-off runs 22 and 20 |
-| top clocks | port skew 46.9 ps, slew 60 ps at TT | pass; clock slew 37.3 ps | sign-off run 22 |
-| flat timing, both levels | 0 ps | setup -56.9 ps at SS (79 endpoints, the top's AXI address paths); func FF, shift SS and shift FF pass | `make flat-timing`, run 20 |
-| flat timing, ECO levels | 0 ps | setup -56.9 ps at SS (79 endpoints), func FF, shift SS and shift FF pass; slice 3's psum inputs 580 ps of 562 | `make flat-timing-eco`, run 20 |
-| slice port budgets | met in flat timing | every budget of every slice but slice 3's psum inputs, 580 ps of 562 (setup -15.5 ps) | `make flat-timing`, run 20 |
-| cells, slice | about 26,000 | 41,204 placed, 36,524 at sign-off without buffers and ties (`COLUMNS` = 2) | run 22 |
-| cells, top's own logic | about 14,000 | 29,427 placed | run 22 |
-| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | sign-off run 22 |
-| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 19 |
-| slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | sign-off run 22 |
-| engine power at TT | -- | 360.8 mW, most of it the SRAMs and the four slices (estimates) | sign-off run 22 |
-| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 12 resized (Vt swaps), 0 moved; 25,424 nets rerouted (every signal net, since the route that keeps unchanged wires stalled) | `signoff run signoff/dce_slice_eco.toml`, run 20 |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +6.1 ps, hold +7.5 ps (on run 19's slice; not yet run on run 22's) | sign-off run 20 |
-| ECO top | the frozen top's figures | the frozen top's misses (setup -56.9 ps, 7 slew pins, mutants 25 of 30); routing, DRC, LVS, clocks, hold and levels pass; IR VDD 1.77%, VSS 1.53%; power 361.3 mW | sign-off run 20 |
+| slice hold at SS and FF | 0 ps | +6.3 ps at FF | release run |
+| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 307.3 ps; 37.8 ps; 25.5 ps | release run |
+| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | release run |
+| slice DRC, LVS, routing | clean | pass; 0 router violations | release run |
+| hash to tag address slack (late change) | at least 80 ps | 312.0 ps | `make hash-slack`, release run |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | release run |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (ECO slice the same); top 25 and 18 (listed miss) | release run |
+| top setup at SS | 0 ps | +0.4 ps, `u_axi.select_y[5]_reg` into the row multiply (run 20: -56.9 ps, 63 endpoints) | release run |
+| top setup by stage | -- | +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed, -11.1, -0.5 and +0.4 ps after the three ECO rounds, +0.4 ps after the threshold-voltage stage | runs 22 and 23 |
+| top hold | 0 ps | +5.3 ps at FF in both modes, +11.8 ps at SS | release run |
+| top slew, capacitance, fan-out | 320 ps, library limits, 32 | worst slew 293 ps (run 22: 322 ps); 0 pins over | release run |
+| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations | release run |
+| top DRC and LVS | clean | pass | release run |
+| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.47% | release run |
+| flat IR drop | 3.0% a rail | VDD 2.36%, VSS 2.04% | `make targets`, release run |
+| SLVT share | at most 32% | slice 13.9%, top 12.3% | `make targets`, release run |
+| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 27.7 ps; clock slew 37.3 ps | release run |
+| flat timing, both levels | 0 ps | setup +0.4 ps at SS, hold +1.7 ps at FF; both modes pass | `make flat-timing`, release run |
+| flat timing, ECO levels | 0 ps | setup +0.4 ps at SS, hold +1.9 ps at FF; both modes pass | `make flat-timing-eco`, release run |
+| slice port budgets | met in flat timing | every budget of every slice; slice 3's partial sum inputs use 562 of 562 ps | `make flat-timing`, release run |
+| cells, slice | about 26,000 | 41,204 placed, 45,703 at sign-off with buffers and ties (`COLUMNS` = 2) | run 22 |
+| cells, top's own logic | about 14,000 | 29,427 placed, 32,618 at sign-off | runs 22 and 23 |
+| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | release run |
+| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | release run |
+| slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | release run |
+| engine power at TT | -- | 360.8 mW, most of it the SRAMs and the four slices (estimates) | release run |
+| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 24,988 nets rerouted (every signal net, on the kept guides) | release run (`runs/run23_eco_frozen.txt`) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +6.5 ps, hold +3.8 ps | release run |
+| ECO top | the frozen top's figures | SIGNOFF OPEN, 29 checks passed, the frozen top's figures (setup +0.4 ps, hold +5.3 ps, IR VDD 1.77%, power 361.2 mW); mutants 25 and 17 (listed miss) | release run |
 
 ## Using the repository
 
@@ -103,24 +128,18 @@ something, and the layout pictures.
 
 ## Open items
 
-Each is a row of `signoff/pending` with its figure; `make` at this commit builds run 22's levels (record
-`runs/run22.rst`).
+Each miss is a row of `signoff/pending` with its figure.
 
-- Top sign-off of run 22: setup and hold pass; one slew pin (`_24423_/Y`, an INVx2 on a slice's request bus) at 322
-  ps against 320 ps, moved by the third ECO round's own route after its repair.
-- Flat timing: run 20's setup miss, and slice 3's partial sum inputs use 580 ps of their 562 ps budget (setup
-  -15.5 ps).
-- Mutants: the top's draw catches 25 of 30 against 26; mutant 19 is caught by `make bench`'s deal monitor, which the
-  sign-off's mutant run cannot include (*Mutant survivors*).
-- The late change's ECO has passed sign-off only on run 19's slice; the ECO top carries the frozen top's misses under
-  its own rows.
-- Cell counts are 1.6 to 2.1 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
+- Mutants: the top's draw catches 25 of 30 against 26, in both top configurations; mutant 19 is caught by `make
+  bench`'s deal monitor, which the sign-off's mutant run cannot include, and 0, 2, 24 and 27 are equivalent
+  (*Mutant survivors*).
+- Cell counts are 1.6 to 2.3 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- No `make signoff` has run to its end from a clean checkout. Run 22 rebuilt the slice from sources to its final
-  views in about 3 h 15 min on 15 cores (three ECO rounds that each route every net again take half of it), and the
-  top from synthesis to its final database and GDS in 2 h 30 min more, while the slice's sign-off ran beside it; the
-  whole target, with the late change and four sign-off runs, takes longer than one working session.
-- The project's own checks in run 22: `make hash-slack` passes (312.0 ps), scan shift passes on both final netlists
-  (slice chains of 2,498 and 2,497 flops, top 11 chains), and the four-state reset run passes on both synthesized
-  netlists. `make targets` and flat timing have not been run on run 22's databases; in run 20 the first passed (SLVT
-  13.7% and 11.4%, flat IR 2.36% and 2.09%) and flat timing failed as above.
+- The release run reused the build folder of runs 22 and 23. No `make signoff` has run to its end from an empty build
+  folder: run 22 rebuilt the slice from sources to its final views in about 3 h 15 min on 15 cores (three ECO rounds
+  that each route every net again take half of it), and the top from synthesis to GDS in 2 h 30 min more; the late
+  change's route of every net took 66 min beside a sign-off run.
+- The slice's clock-tree stage is not exactly repeatable: one of three repeats from run 22's placement gave another
+  database (the mirroring step's wire length 326,034.2 um against 326,034.4 um), so a slice built from an empty folder
+  can differ from run 22's from the tree on and would need its own sign-off (`runs/run23.rst`).
+- `signoff run --release` has not been run, because the top has an open item.
