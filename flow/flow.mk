@@ -145,6 +145,9 @@ $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
 	$(3) FINAL_INPUT=6_vt $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/7_final.log; exit 1)
 
+# The final stage also writes the netlist and DEF beside its database.
+$(BUILD)/$(1)/7_final.v $(BUILD)/$(1)/7_final.def: $(BUILD)/$(1)/7_final.odb ;
+
 $(BUILD)/$(1)/7_final.gds: GDS_DIR = $(BUILD)/$(1)
 $(BUILD)/$(1)/7_final.gds: GDS_DESIGN = $(1)
 $(BUILD)/$(1)/7_final.gds: GDS_BLOCK_LEFS = $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/$$(block).lef)
