@@ -3,7 +3,7 @@ Mutant survivors
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a mutant is caught when
 a testbench run fails or hangs. The top's draw covers the slices too, through their instances. The function checks
-of this revision left four survivors in the slice and eight in the top. We went through each one against the RTL and
+of this revision left four survivors in the slice and eight in the top. Each one was compared with the RTL and
 *Interface of guangxi-dce*. Ten are equivalent, because no input sequence at the ports can tell them from the design.
 Of the other two, one is now caught by a new layer, and one still survives.
 
@@ -145,7 +145,8 @@ Top
        top's ports still meets the interface. *Interface of guangxi-dce*, section Grant order, now states the
        generator's grant order and offer timing, and the deal monitor of ``make bench`` (bound inside the address
        generator) fails every run with this change. Sign-off's bench may not reach inside the design, so the
-       monitor is not part of its mutant run, and the count there stays 25 of 30.
+       monitor is not part of its mutant run, and the count there stays 25 of 30. A search for a check at the
+       ports is under *Mutant 19 at the ports*.
    * - 24
      - ``dce_slice_line_port.sv:48``
      - In slice 2, a line macro is read at the replay address whenever the head sample reads that bank.
@@ -169,11 +170,39 @@ Top
      - Equivalent. The write goes to the entry of the last launched sample with that sample's own base. A retry does
        not reload the base, but no sample launches between a sample and its retry.
 
+Mutant 19 at the ports
+----------------------
+
+Three checks were tried against this change. The layer ``partial_49`` of ``test=partial_group`` catches the same
+change in the read master's arbiter, but not in the generator's. The deal monitor of ``make bench`` catches it in
+every run, from inside the generator. The third try looked for a check at the top's ports. A simulation copy of the
+RTL carried the change in the generator's arbiter alone, with the read master's arbiter, another instance of the same
+module, kept as designed. It ran the twelve runs of the bench, and each run's port events (read addresses, output
+words and load words, each with its cycle) were compared with those of the design. Inside the copy, the cycles that
+each slice spent requesting without a grant were counted.
+
+- Inside the generator, no requesting slice of the design waits more than 3 cycles for its grant, as Grant order
+  states. With the change, slice 3 waits up to 8 cycles in ``partial_group``, ``core_reset`` and ``registers``, and
+  up to 5 in the others except ``misses`` and ``backpressure``, where the longest wait is 2. Slice 2 waits up to 4.
+- At the ports, ``partial_group``, ``misses``, ``edges`` and ``registers`` give the same events in the same cycles.
+  In the other eight runs, reads, output words and load words move by some cycles. In six of them the order of a
+  slice's line reads changes as well, because a lookup that met its line in flight now meets it filled, or the
+  reverse. Every run still passes: the output words, their order and their sums are unchanged.
+
+No check that follows from the interface separates the two. While a slice takes at its full rate, its three places
+stay filled: a place freed in cycle ``m + 2`` after a take in cycle ``m`` and granted up to four cycles late is still
+offered by cycle ``m + 12``, the first cycle in which the slice can take it. So a late grant reaches the ports only where a slice waited for its
+offsets with an empty queue, and there it moves the slice's next read or output word by a few cycles. The interface
+states the time from a grant to the offer, but the time from the offer to the read runs through the slice's lookup,
+its miss queue and the read master's turn, and the interface does not fix it cycle by cycle. A check at that
+resolution would compare the design with a recording of its own cycles, not with the interface. The mutant stays a
+listed survivor of the top's draw, with the deal monitor of ``make bench`` as its check.
+
 In-flight way exclusion
 -----------------------
 
 The miss queue's ``inflight`` vector keeps a way whose fill is in flight from being chosen as a victim. Forcing it to
-zero changes no port in any of the twelve runs, the new layers included. We found no input sequence that needs it.
+zero changes no port in any of the twelve runs, the new layers included. No input sequence that needs it was found.
 The victim rule of *Interface of guangxi-dce* excludes ways that a waiting sample still has to read and ways that a
 fill is bound for. A fill is only ever bound for a way because a sample missed there, and that sample pins the way
 until it leaves the reorder buffer.

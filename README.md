@@ -29,8 +29,8 @@ release run, `make -j2 signoff` at commit f6fa6fe (record `runs/run23.rst`), giv
 | own checks | all pass: scan shift and four-state reset at both levels, flat timing and flat timing of the ECO levels (both modes, SS and FF), targets, hash reserve (312.0 ps) | -- |
 
 The top meets every timing, electrical, clock, power, IR, DRC, LVS and routing check; its one open item is the mutant
-score, where mutant 19 (the generator's slice arbiter) survives because it changes only timing that the top's ports do
-not show, and `make bench`'s deal monitor, which catches it, looks inside the design (*Mutant survivors*). Because an
+score, where mutant 19 (the generator's slice arbiter) survives because it moves only the timing of port events, within
+what the interface allows, and `make bench`'s deal monitor, which catches it, looks inside the design (*Mutant survivors*). Because an
 open item remains, `signoff run --release` was not run. At f6fa6fe, `make signoff` judged each run by its exit
 status, which is 0 for SIGNOFF OPEN, so that run ended with status 0; the target now reads each run's verdict and fails
 on anything but SIGNOFF PASS (`make signoff-verdicts`, which fails on the release run's verdicts).
@@ -132,7 +132,12 @@ Each miss is a row of `signoff/pending` with its figure.
 
 - Mutants: the top's draw catches 25 of 30 against 26, in both top configurations; mutant 19 is caught by `make
   bench`'s deal monitor, which the sign-off's mutant run cannot include, and 0, 2, 24 and 27 are equivalent
-  (*Mutant survivors*).
+  (*Mutant survivors*). Three checks have been tried on mutant 19: the first-read spread of `partial_49` (catches the
+  same change only in the read master's arbiter), the deal monitor (inside the design), and a comparison of every
+  run's port events with the change in a simulation copy, which found port timing moved in eight runs but no
+  property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
+- `make signoff` from an empty build folder stopped at once before 7db594b, on a missing rule for the final
+  netlist that the late change reads.
 - Cell counts are 1.6 to 2.3 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
 - The release run reused the build folder of runs 22 and 23. No `make signoff` has run to its end from an empty build
