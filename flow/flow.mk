@@ -91,9 +91,12 @@ ECO_MARGINS := ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10
 
 define backend_rules
 $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/4_place.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
+	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/cts_mirror.tcl $(FLOW_SCRIPTS)/constraints.tcl \
+		constraints/$(1).sdc)
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl > $(BUILD)/$(1)/5_cts.log 2>&1 \
+		|| (tail -n 20 $(BUILD)/$(1)/5_cts.log; exit 1)
+	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/cts_mirror.tcl >> $(BUILD)/$(1)/5_cts.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/5_cts.log; exit 1)
 
 $(BUILD)/$(1)/stamps/grt: $(BUILD)/$(1)/5_cts.odb FORCE

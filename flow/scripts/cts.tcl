@@ -133,8 +133,16 @@ foreach net [$block getNets] {
 }
 puts "register leaf buffers: [llength $leaf_buffers]"
 
+# The macros are taken in the order of their names. Sorted as Tcl handles,
+# whose text holds the object's address, their order, and so the buffers'
+# names and every later step, changed from run to run.
+set macros_by_name [dict create]
+foreach iterm $macro_clock_pins {
+  dict set macros_by_name [[$iterm getInst] getName] [$iterm getInst]
+}
 set index 0
-foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
+foreach macro_name [lsort [dict keys $macros_by_name]] {
+  set macro [dict get $macros_by_name $macro_name]
   set pins {}
   foreach iterm $macro_clock_pins {
     if {[$iterm getInst] eq $macro} {
@@ -968,23 +976,12 @@ repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair
 hold_view 0
 log_step repair_hold
 
+# Mirroring runs in a process of its own (cts_mirror.tcl). Here, after the
+# repairs, optimize_mirroring did not repeat: one of three runs from the same
+# placement mirrored 17,484 cells instead of 17,485. On a database read
+# afresh it gave the same result in eight runs at one and at four threads.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 log_step detailed_placement
 
-# REPORTS
-estimate_parasitics -placement
-set timing_report $reports/cts_timing.rpt
-report_tns > $timing_report
-report_wns >> $timing_report
-report_worst_slack -max >> $timing_report
-report_worst_slack -min >> $timing_report
-report_clock_skew >> $timing_report
-report_clock_latency >> $timing_report
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input fanout} -digits 1 >> $timing_report
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_design_area
-
-write_db $build/5_cts.odb
+write_db $build/5_cts_unmirrored.odb
