@@ -5,7 +5,10 @@ source [file join [file dirname [info script]] platform.tcl]
 set scripts [file dirname [info script]]
 
 read_db $build/5_cts_unmirrored.odb
+# The reports time the built tree, as cts.tcl does after it.
+set ::clock_tree_built 1
 source $scripts/constraints.tcl
+set_wire_rc -clock -layer M5
 
 optimize_mirroring
 check_placement -verbose
