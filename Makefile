@@ -36,8 +36,12 @@ test: ci
 # A top's run starts only after its slice's run, because the top's levels
 # check reads the slice's verdict on the same GDS. With `make -j2 signoff` the
 # slice's run and the late change's ECO go on beside the top's flow, which
-# saves about an hour of the hours that it takes. A failing run does not stop
-# the others, but fails the target. It runs outside CI.
+# saves about an hour of the hours that it takes. The top's flow is the
+# longest chain, so it is named first: make gives a free job slot to the first
+# runnable target in the order of the prerequisites, and with the slice's run
+# named first, run 24 put the slice's run and the late change ahead of the
+# top's placement for an hour. A failing run does not stop the others, but
+# fails the target. It runs outside CI.
 SIGNOFF_OWN_CHECKS ?= scan-shift reset-x flat-timing flat-timing-eco targets hash-slack
 SIGNOFF_CONFIGS := dce_slice dce_top dce_slice_eco dce_top_eco
 SIGNOFF_STATUS := $(BUILD)/signoff/status
@@ -56,7 +60,7 @@ $(eval $(call signoff_run,dce_top,top-final $(SIGNOFF_STATUS)/dce_slice))
 $(eval $(call signoff_run,dce_slice_eco,slice-eco slice-eco-views))
 $(eval $(call signoff_run,dce_top_eco,top-eco top-eco-views $(SIGNOFF_STATUS)/dce_slice_eco))
 
-signoff: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_STATUS)/$(config))
+signoff: top-final $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_STATUS)/$(config))
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
 	$(MAKE) -k SCAN_NETLIST=7_final.v $(SIGNOFF_OWN_CHECKS) || status=1; \

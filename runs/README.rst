@@ -100,6 +100,16 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 23     dce_top     sign-off     +0.4        0.0        +5.3       0         0         32,618   5,114   `run23.rst`
 23     dce_slice   late change  +6.5        --         +3.8       --        0         --       --      `run23.rst` (n)
 23     dce_slice   sign-off     +6.5        0.0        +3.8       0         0         45,709   6,059   `run23.rst` (n)
+24     dce_slice   placement    -1.55       -0.002     not run    not run   not run   41,204   --      `run24.rst` (o)
+24     dce_slice   clock tree   -6.9        -0.013     +6.7       not run   not run   --       --      `run24.rst`
+24     dce_slice   global rte   -76.7       -8.29      +2.7       0         not run   --       --      `run24.rst`
+24     dce_slice   detail rte   -93.9       --         -0.3       0         0         --       --      `run24.rst`
+24     dce_slice   ECO round 3  -14.2       --         -6.7       --        0         --       --      `run24.rst`
+24     dce_slice   Vt stage     +5.5        --         +3.3       --        --        --       --      `run24.rst`
+24     dce_slice   sign-off     +5.5        0.0        +3.3       0         0         45,711   6,059   `run24.rst` (p)
+24     dce_top     placement    -20.2       -0.20      not run    not run   not run   29,367   --      `run24.rst`
+24     dce_top     clock tree   -2.4        -0.005     -6.2       not run   not run   --       --      `run24.rst`
+24     dce_top     global rte   +18.6       0.0        -7.4       0         not run   --       --      `run24.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -132,6 +142,10 @@ registers, and the 299 violations stand over weight copies 1 and 3 (91 shorts).
 (m) the session ended during the second ECO round; run 21 has no final database or sign-off run.
 
 (n) the late change's ECO slice on run 22's frozen slice, ``SIGNOFF PASS`` (30 passed).
+
+(o) from an empty build folder; placement, and the synthesis before it, are run 22's byte for byte.
+
+(p) ``SIGNOFF PASS`` (28 passed; the lock comparison is not applicable in a checkout outside the working copy).
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

@@ -50,7 +50,8 @@ run above. In it:
 Open in it: the top's mutant score (both configurations), and the limits of the build described under *Open items*.
 The make run that gave its figures reused the build folder of runs 22 and 23, whose stages make found up to date by
 content at the release commit; a run from an empty build folder was not made in this release (it takes longer than
-one working session), and the slice's clock-tree stage is not exactly repeatable (`runs/run23.rst`).
+one working session), and the slice's clock-tree stage was not exactly repeatable (`runs/run23.rst`; fixed after
+the release, `runs/run24.rst`).
 
 ## Targets and measured figures
 
@@ -136,15 +137,18 @@ Each miss is a row of `signoff/pending` with its figure.
   same change only in the read master's arbiter), the deal monitor (inside the design), and a comparison of every
   run's port events with the change in a simulation copy, which found port timing moved in eight runs but no
   property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
-- `make signoff` from an empty build folder stopped at once before 7db594b, on a missing rule for the final
-  netlist that the late change reads.
 - Cell counts are 1.6 to 2.3 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- The release run reused the build folder of runs 22 and 23. No `make signoff` has run to its end from an empty build
-  folder: run 22 rebuilt the slice from sources to its final views in about 3 h 15 min on 15 cores (three ECO rounds
-  that each route every net again take half of it), and the top from synthesis to GDS in 2 h 30 min more; the late
-  change's route of every net took 66 min beside a sign-off run.
-- The slice's clock-tree stage is not exactly repeatable: one of three repeats from run 22's placement gave another
-  database (the mirroring step's wire length 326,034.2 um against 326,034.4 um), so a slice built from an empty folder
-  can differ from run 22's from the tree on and would need its own sign-off (`runs/run23.rst`).
+- No `make signoff` has run to its end from an empty build folder. The first try, run 24 (`runs/run24.rst`), found
+  that make could not plan it (a missing rule for the final netlist that the late change reads, fixed in 7db594b)
+  and that the clock-tree stage's result depended on where objects lay in memory (fixed in 1cacf21 and 8dd216b).
+  Run 24 then built the slice from an empty folder, and a second empty-folder build of the slice from the same
+  commit gave the same database at every stage; its whole sign-off run gives `SIGNOFF PASS` (setup +5.5 ps, hold
+  +3.3 ps, `runs/run24_signoff_slice.txt`). The top's flow on that slice was still running when these records were
+  written (global route +18.6 ps). The whole run takes longer than one working session: the slice about 3 h from sources to its views
+  (three ECO rounds that each route every net again take two thirds of it), the top 2 h 30 min more, and the
+  sign-off runs about 2 h.
+- The release's databases (runs 22 and 23) were built with the earlier clock-tree stage, so they cannot be rebuilt
+  byte for byte from committed files. From an empty folder the slice now gets other clock-buffer names from the tree
+  on, and run 22's global-route timing and router figures (`runs/run24.rst`).
 - `signoff run --release` has not been run, because the top has an open item.
