@@ -110,6 +110,8 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 24     dce_top     placement    -20.2       -0.20      not run    not run   not run   29,367   --      `run24.rst`
 24     dce_top     clock tree   -2.4        -0.005     -6.2       not run   not run   --       --      `run24.rst`
 24     dce_top     global rte   +18.6       0.0        -7.4       0         not run   --       --      `run24.rst`
+24     dce_top     detail rte   -32.7       --         -23.8      0         0         --       --      `run24.rst`
+24     dce_top     ECO round 1  -8.9        --         -2.2       --        0         --       --      `run24.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.

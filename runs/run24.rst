@@ -113,4 +113,8 @@ The top
 The top's synthesis, floorplan and power grid are run 23's byte for byte; its placement differs, since the slice's
 Liberty views do. With the new clock-tree stage the top reads -20.2 ps at placement, -2.4 ps (hold -6.2 ps) after its
 tree and +18.6 ps (hold -7.4 ps) at global route (run 22: -19.4, +0.05 and -6.8 ps). Its detailed route ended with 0
-violations. TOP_STATUS
+violations, at -32.7 ps of setup and -23.8 ps of hold with extracted parasitics (run 22: -25.4 ps and -10.5 ps), and
+its first ECO round took it to -8.9 ps and -2.2 ps (run 22: -11.1 ps). The second and third ECO rounds, the Vt stage,
+the final database, the late change on the slice and every sign-off run of the top and of the ECO levels were still
+running when this record was written; the stages that end are kept in the build folder, where make takes them as
+up to date by content.

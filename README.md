@@ -145,7 +145,7 @@ Each miss is a row of `signoff/pending` with its figure.
   Run 24 then built the slice from an empty folder, and a second empty-folder build of the slice from the same
   commit gave the same database at every stage; its whole sign-off run gives `SIGNOFF PASS` (setup +5.5 ps, hold
   +3.3 ps, `runs/run24_signoff_slice.txt`). The top's flow on that slice was still running when these records were
-  written (global route +18.6 ps). The whole run takes longer than one working session: the slice about 3 h from sources to its views
+  written (global route +18.6 ps, routed with 0 violations, -8.9 ps after its first ECO round). The whole run takes longer than one working session: the slice about 3 h from sources to its views
   (three ECO rounds that each route every net again take two thirds of it), the top 2 h 30 min more, and the
   sign-off runs about 2 h.
 - The release's databases (runs 22 and 23) were built with the earlier clock-tree stage, so they cannot be rebuilt
