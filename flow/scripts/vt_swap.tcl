@@ -46,12 +46,15 @@ hold_view 0
 puts [format "vt swap: setup %.1f ps, hold %.1f ps before, target %.1f ps" $setup_before $hold_before $setup_target]
 
 set fastest SL
-proc faster_master {inst} {
+proc faster_master {inst {registers 0}} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
     return ""
   }
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|FILL|DECAP|TAP)} $name]} {
+  if {[regexp {^(DHL|DLL|ICG|TIE|FILL|DECAP|TAP)} $name]} {
+    return ""
+  }
+  if {[regexp {^(SDF|DFF)} $name] != $registers} {
     return ""
   }
   foreach iterm [$inst getITerms] {
@@ -73,6 +76,23 @@ proc min_slack_through {cell} {
     }
   }
   return $slack
+}
+
+# One swap for setup, kept or undone
+proc setup_swap {inst cell_name new endpoint_name hold_slack_proc} {
+  if {$new eq "NULL" || $new eq ""} {
+    return 0
+  }
+  set old [$inst getMaster]
+  set slack_old [get_property [get_pins $endpoint_name] slack_max]
+  $inst swapMaster $new
+  set slack_new [get_property [get_pins $endpoint_name] slack_max]
+  if {$slack_new > $slack_old + 0.1 && [$hold_slack_proc [get_cells $cell_name]] >= $::hold_limit} {
+    lappend ::swapped [list [$inst getName] [$old getName] [$new getName] [format %.1f [expr {$slack_new - $slack_old}]]]
+    return 1
+  }
+  $inst swapMaster $old
+  return 0
 }
 
 # A swap changes the timing graph, which the path objects point into, so
@@ -111,19 +131,8 @@ for {set round 0} {$round < 20} {incr round} {
         continue
       }
       dict set tried [$inst getName] 1
-      set new [faster_master $inst]
-      if {$new eq "NULL" || $new eq ""} {
-        continue
-      }
-      set old [$inst getMaster]
-      set slack_old [get_property [get_pins $endpoint_name] slack_max]
-      $inst swapMaster $new
-      set slack_new [get_property [get_pins $endpoint_name] slack_max]
-      if {$slack_new > $slack_old + 0.1 && [min_slack_through [get_cells $cell_name]] >= $hold_limit} {
-        lappend swapped [list [$inst getName] [$old getName] [$new getName] [format %.1f [expr {$slack_new - $slack_old}]]]
+      if {[setup_swap $inst $cell_name [faster_master $inst] $endpoint_name min_slack_through]} {
         incr progress
-      } else {
-        $inst swapMaster $old
       }
     }
   }
@@ -133,6 +142,45 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
+
+# REGISTERS
+# Where the gates of a path are all of the fastest flavour already, its
+# registers take it too: the launching one for its clock-to-output delay,
+# the capturing one for its setup time. They come after the gates because a
+# faster register also speeds its scan path into the next register of its
+# chain, so each swap is judged for hold in the hold view, where the shift
+# paths are timed, at every pin but the clock. Run 24's top kept -2.6 ps on a
+# path of SLVT gates from u_collector.order_slice[0]_reg to
+# u_collector.beyond[15]_reg, with RVT registers at both ends.
+proc register_hold_slack {cell} {
+  hold_view 1
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set value [get_property $pin slack_min]
+    if {$value ne "" && $value < $slack} {
+      set slack $value
+    }
+  }
+  hold_view 0
+  return $slack
+}
+
+set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_target]
+set registers_swapped 0
+foreach item [path_cells $paths] {
+  lassign $item endpoint_name cell_names
+  foreach cell_name $cell_names {
+    set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+    if {[setup_swap $inst $cell_name [faster_master $inst 1] $endpoint_name register_hold_slack]} {
+      incr registers_swapped
+    }
+  }
+}
+puts [format "vt swap registers: %d paths under %.1f ps, %d registers swapped, worst setup %.1f ps" \
+  [llength $paths] $setup_target $registers_swapped [worst max]]
 log_step vt_swap_setup
 
 # HOLD
