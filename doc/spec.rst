@@ -451,7 +451,7 @@ Slice ports                 Slice's share of the cycle    Top's share, from the 
 every other port            40% (375 ps)                  60% (562 ps)
 ==========================  ============================  ================================================
 
-These are the budgets that the slice is closed to. Flat timing in run 23 (``make flat-timing`` on run 22's two
+These are the budgets that the slice is closed to. Flat timing in run 24 (``make flat-timing`` on run 24's two
 sign-off runs' netlists and parasitics, at SS in the func mode) gives the top's share used at each slice's input port
 groups, in ps after the mean clock arrival at the slice's registers; the figures rest on the SRAMs' typical-only views
 and are estimates:
@@ -460,20 +460,24 @@ and are estimates:
 Slice inputs    req       wgt       miss      fill      psum      ctl
 ==============  ========  ========  ========  ========  ========  ========
 budget          562       609       562       609       562       562
-slice 0         290       309       339       405       247       142
-slice 1         189       322       281       367       258       163
-slice 2         359       327       189       382       189       153
-slice 3         320       547       500       310       562       443
+slice 0         286       278       258       401       207       136
+slice 1         167       262       225       315       222       99
+slice 2         314       318       184       425       192       142
+slice 3         366       521       438       326       437       422
 ==============  ========  ========  ========  ========  ========  ========
 
-Every slice keeps every input and output budget. Slice 3's partial sum inputs use their whole 562 ps, with +3.6 ps of
-setup left in flat timing (run 20: 580 ps and -15.5 ps; run 19: 535 ps). Run 17
-had slice 3's inputs 40 to 155 ps over, because the top's tree was balanced to a fixed slice insertion of 312 ps where
+Every slice keeps every input and output budget, with +7.5 ps of setup left in flat timing. The slice's timing model
+states each input's setup as one figure taken with no input slew, so the top's own timing does not see the slice's
+input buffer slow down under the slew of a long wire. Before the top's threshold-voltage stage allowed for that,
+slice 3's partial sum inputs used 589 ps in run 24 (-23.2 ps flat, +21.8 ps in the top's own timing, at 154 ps of
+slew on ``psum_ready``), and 562 ps in run 23. The stage now aims for 50 ps more on paths into a slice's inputs.
+
+Run 17 had slice 3's inputs 40 to 155 ps over, because the top's tree was balanced to a fixed slice insertion of 312 ps where
 the routed slice reads 287.4 ps, and because its buses crossed the channel between slices 1 and 2 with three repeaters
 and no register. The top's tree now follows the insertion that the slice's views state (247.8 ps in run 22),
 and the request and fill buses pass the slice 3 relays beside slice 3's pins (section "RTL freeze"): slice 3's requests
-use 320 ps and its fills 310 ps, against run 18's 676 and 609 ps, when the relays, meant for the channel's mouth, had
-been placed in the west column.
+use 366 ps and its fills 326 ps in run 24, against run 18's 676 and 609 ps, when the relays, meant for the channel's
+mouth, had been placed in the west column.
 
 Sizing by COLUMNS
 ~~~~~~~~~~~~~~~~~

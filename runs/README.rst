@@ -112,6 +112,12 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 24     dce_top     global rte   +18.6       0.0        -7.4       0         not run   --       --      `run24.rst`
 24     dce_top     detail rte   -32.7       --         -23.8      0         0         --       --      `run24.rst`
 24     dce_top     ECO round 1  -8.9        --         -2.2       --        0         --       --      `run24.rst`
+24     dce_top     ECO round 3  -2.6        --         +7.7       --        0         --       --      `run24.rst` (q)
+24     dce_top     Vt stage     +12.1       --         +7.0       --        --        --       --      `run24.rst`
+24     dce_top     sign-off     +12.1       0.0        +7.7       0         0         32,623   5,111   `run24.rst` (r)
+24     dce_slice   late change  +5.5        --         +2.9       --        0         --       --      `run24.rst`
+24     dce_slice   sign-off     +5.5        0.0        +2.9       0         0         45,717   6,060   `run24.rst` (s)
+24     dce_top     sign-off     +12.1       0.0        +7.7       0         0         32,623   5,111   `run24.rst` (t)
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -149,10 +155,18 @@ registers, and the 299 violations stand over weight copies 1 and 3 (91 shorts).
 
 (p) ``SIGNOFF PASS`` (28 passed; the lock comparison is not applicable in a checkout outside the working copy).
 
+(q) after the second round's +0.3 ps and -12.5 ps of hold.
+
+(r) ``SIGNOFF OPEN``, 28 passed, open only the mutants (25 of 30); flat timing +7.5 ps at SS and +2.1 ps of hold at FF.
+
+(s) the late change's ECO slice on run 24's frozen slice, ``SIGNOFF PASS`` (29 passed).
+
+(t) the top on the ECO slice, ``SIGNOFF OPEN``, 28 passed, open only the mutants; flat timing +5.5 ps and +1.3 ps.
+
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own
 abstract from runs 3 and 6. Runs 6 and 7 are the first with the fan-out bound of 32 and repeaters every 150 um.
 
-``dce_slice_route.png`` is run 19's final GDS, ``dce_top_route.png`` (M2 to M6) and ``dce_top_grid.png`` (M7 to M9) run 20's. The slice's placement picture is run 12's (run 13's placement gives the same cell count, 41,204, and the same picture), the top's run 20's. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
+``dce_slice_route.png``, ``dce_top_route.png`` (M2 to M6) and ``dce_top_grid.png`` (M7 to M9) are run 24's final GDS. The slice's placement picture is run 12's (run 13's placement gives the same cell count, 41,204, and the same picture), the top's run 20's. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
 above the channel mouths, standard-cell density in grey. ``dce_top_place.png``: the spine with its eight SRAMs on the
 west, the four slices, the notch in orange, and the channel repeaters to slice 3 in three clusters.

@@ -114,7 +114,104 @@ The top's synthesis, floorplan and power grid are run 23's byte for byte; its pl
 Liberty views do. With the new clock-tree stage the top reads -20.2 ps at placement, -2.4 ps (hold -6.2 ps) after its
 tree and +18.6 ps (hold -7.4 ps) at global route (run 22: -19.4, +0.05 and -6.8 ps). Its detailed route ended with 0
 violations, at -32.7 ps of setup and -23.8 ps of hold with extracted parasitics (run 22: -25.4 ps and -10.5 ps), and
-its first ECO round took it to -8.9 ps and -2.2 ps (run 22: -11.1 ps). The second and third ECO rounds, the Vt stage,
-the final database, the late change on the slice and every sign-off run of the top and of the ECO levels were still
-running when this record was written; the stages that end are kept in the build folder, where make takes them as
-up to date by content.
+its first ECO round took it to -8.9 ps and -2.2 ps (run 22: -11.1 ps). The second round gave +0.3 ps and -12.5 ps of
+hold, and the third, which repairs to margins and routes every net again, -2.6 ps and +7.7 ps.
+
+The top's last setup path
+-------------------------
+
+The Vt stage found one path under its 5 ps target and swapped nothing::
+
+    vt swap round 0: 1 paths under 5.0 ps, 0 cells swapped, worst setup -2.6 ps
+
+The path runs from ``u_collector.order_slice[0]_reg`` through a long wire with four repeaters and a chain of eight
+OR3 gates to ``u_collector.beyond[15]_reg``. Every gate on it was SLVT already, and the stage left registers out, so
+it had nothing to swap. Run 22's top ended the same way (one path under 5 ps, no cell to swap). The stage now takes
+the registers of such a path to SLVT after the gates, the launching one for its clock-to-output delay and the
+capturing one for its setup time. A faster register also speeds its scan path into the next register of its chain,
+so each register swap is judged for hold in the hold view, where the shift paths are timed (d1edc19)::
+
+    vt swap registers: 1 paths under 5.0 ps, 2 registers swapped, worst setup 12.1 ps
+
+Both registers went from ``SDFHx1_ASAP7_75t_R`` to ``SDFHx1_ASAP7_75t_SL`` (13.4 and 22.4 ps). The slice's Vt stage
+gives the same database byte for byte, since its gates already reach the target.
+
+Flat timing and the slice's timing model
+----------------------------------------
+
+With the top at +12.1 ps, ``make flat-timing`` failed at SS in the ``func`` mode, at both the frozen and the ECO
+levels::
+
+    setup       -23.2       -265.1         18
+    FAIL setup: 18 endpoints, worst -23.2 ps
+    u_slice3  psum_*  inp       562      589      -27      -23.2      500.2
+
+Every failing endpoint is a ``psum_data`` register inside slice 3, reached from the top's
+``u_collector.g_slice[3].u_input.in_ready_reg`` over ``psum_ready``. In the top's own timing the same path to
+``u_slice3/psum_ready`` has +21.8 ps. The difference is in the slice's timing model. ``write_timing_model`` states
+each input's setup as one figure (40.9 ps at ``psum_ready``), taken with no slew on the input. The top's wire
+reaches the pin at 154 ps of slew behind an RVT ``INVx1`` and three RVT channel repeaters, and flat, the slice's
+input buffer and the logic behind it take 290 ps against a clock 223 ps after the slice's clock pin, which is 86 ps
+of setup seen from the pin, 45 ps more than the model. Run 23 had slice 3's partial-sum inputs at 562 of 562 ps, so
+the same error was there, with less slew.
+
+The Vt stage therefore aims for 50 ps more on paths into a hardened block's inputs, gates first and then their
+registers, with the same hold rules (f1bf542). On run 24's top this is the one path into ``u_slice3/psum_ready``,
+the only block input under 55 ps in the top's timing::
+
+    vt swap block inputs: 4 cells swapped on paths under 55.0 ps into 1268 block input pins, worst 164.3 ps
+
+The inverter and the three repeaters went to SLVT (48.2, 39.7, 32.8 and 36.4 ps in turn). No cell moved and no wire
+changed. The model's error itself is not removed: a model with the setup tabled against the input slew, or written
+at the slew that the top's wires give, would let the top's own timing see it, but the slice's views would change and
+the top would have to be built again from its synthesis, which was left for a later run.
+
+The end of the run
+------------------
+
+The stages before the Vt stage, and the late change's ECO route, were built at 8dd216b, and the Vt stages, the top's
+final database and every sign-off run at f1bf542. Between the two commits only the ``signoff`` target's order, the
+records and the Vt stage changed, and make took every earlier stage as up to date by content. The slice's Vt stage ran
+again at d1edc19 and at f1bf542 and gave the same database byte for byte each time, so the slice's final database,
+views and GDS are those of the first build. The late change's Vt stage swapped nothing at either commit, and its final
+database, GDS and views were written again, since the late change's rules go by date. The last ``make -j3 signoff``
+ran every sign-off run and own check from that build folder, with three job slots so that the top's Vt stage did not
+wait behind the slices' sign-off runs.
+
+Verdicts
+--------
+
+The last ``make -j3 signoff`` ended with status 1, because the two top configurations are ``SIGNOFF OPEN``; every own
+check passed. In a checkout outside the working copy the lock comparison is not applicable, so each count is one
+less than in the working copy.
+
+=================  ==================================  ===============================================================
+Configuration      Verdict                             Figures
+=================  ==================================  ===============================================================
+``dce_slice``      ``SIGNOFF PASS``, 28 passed         setup +5.5 ps, hold +3.3 ps, IR 0.589% and 0.563%, 45,711 cells
+``dce_top``        ``SIGNOFF OPEN``, 28 passed         setup +12.1 ps, hold +7.7 ps at FF, IR 1.77% and 1.47%, clock
+                                                       slew 33.0 ps, port skew 25.4 ps, worst slew 289 ps, 360.9 mW;
+                                                       open only the mutants, 25 of 30 against 26
+``dce_slice_eco``  ``SIGNOFF PASS``, 29 passed         setup +5.5 ps, hold +2.9 ps; frozen: outline, pins, pin order
+                                                       and placement unchanged, 6 cells added, 0 removed, 0 resized,
+                                                       25,285 nets rerouted
+``dce_top_eco``    ``SIGNOFF OPEN``, 28 passed         the frozen top's figures, IR 1.77% and 1.48%, 361.3 mW; open
+                                                       only the mutants
+=================  ==================================  ===============================================================
+
+========================  ==========================================================================================
+Own check                 Result
+========================  ==========================================================================================
+scan shift                pass at both levels, every chain
+four-state reset          pass at both levels
+flat timing               pass: setup +7.5 ps at SS, hold +2.1 ps at FF, the shift mode at SS and FF; every slice
+                          port budget kept, slice 3's partial sum inputs at 437 of 562 ps
+flat timing, ECO levels   pass: setup +5.5 ps at SS, hold +1.3 ps at FF, the shift mode at SS and FF
+targets                   pass: SLVT 13.9% and 12.4%, IR shares, flat IR 2.36% and 2.04%, floorplan at both levels
+hash reserve              pass: 299.0 ps on 192 paths (at least 80 ps)
+========================  ==========================================================================================
+
+Excerpts: ``run24_signoff_slice.txt`` (from the first sign-off run of the same slice database),
+``run24_signoff_top.txt``, ``run24_signoff_slice_eco.txt``, ``run24_signoff_top_eco.txt`` and
+``run24_eco_frozen.txt``. The slack, power and IR figures rest on the SRAMs' typical-only views and abstract power
+figures, so they are estimates. Not run: ``signoff run --release``, because the top has an open item.

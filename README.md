@@ -12,33 +12,50 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top routed](runs/dce_top_route.png)
 
-*`dce_top` routed (run 22, the final database of run 23 differs only in 17 threshold-voltage swaps), 410.724 x
-433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four slices (their M6 supply straps in
-violet), and the notch for the NPU's DMA block at the northeast. `runs/dce_top_grid.png` shows the top's M7 to M9
-grid, `runs/dce_slice_route.png` the routed slice (run 22).*
+*`dce_top` routed (run 24), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
+slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast.
+`runs/dce_top_grid.png` shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 24).*
 
-**`dce_slice` and the late change's `dce_slice` are signed off; `dce_top` and its ECO configuration are not.** The
-release run, `make -j2 signoff` at commit f6fa6fe (record `runs/run23.rst`), gives:
+**`dce_slice` and the late change's `dce_slice` are signed off; `dce_top` and its ECO configuration are not.** Run 24,
+`make signoff` from a clean checkout with an empty build folder, ending at commit f1bf542 (record `runs/run24.rst`),
+gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
-| `dce_slice` | `SIGNOFF PASS`, 29 passed (`runs/run23_release_dce_slice.txt`) | -- |
-| `dce_top` | `SIGNOFF OPEN`, 29 passed (`runs/run23_release_dce_top.txt`) | mutants, 25 of 30 caught against 26 (`signoff/pending`) |
-| `dce_slice_eco` | `SIGNOFF PASS`, 30 passed (`runs/run23_release_dce_slice_eco.txt`) | -- |
-| `dce_top_eco` | `SIGNOFF OPEN`, 29 passed (`runs/run23_release_dce_top_eco.txt`) | mutants, as the frozen top |
-| own checks | all pass: scan shift and four-state reset at both levels, flat timing and flat timing of the ECO levels (both modes, SS and FF), targets, hash reserve (312.0 ps) | -- |
+| `dce_slice` | `SIGNOFF PASS`, 28 passed (`runs/run24_signoff_slice.txt`) | -- |
+| `dce_top` | `SIGNOFF OPEN`, 28 passed (`runs/run24_signoff_top.txt`) | mutants, 25 of 30 caught against 26 (`signoff/pending`) |
+| `dce_slice_eco` | `SIGNOFF PASS`, 29 passed (`runs/run24_signoff_slice_eco.txt`) | -- |
+| `dce_top_eco` | `SIGNOFF OPEN`, 28 passed (`runs/run24_signoff_top_eco.txt`) | mutants, as the frozen top |
+| own checks | all pass: scan shift and four-state reset at both levels, flat timing and flat timing of the ECO levels (both modes, SS and FF), targets, hash reserve (299.0 ps) | -- |
 
-The top meets every timing, electrical, clock, power, IR, DRC, LVS and routing check; its one open item is the mutant
-score, where mutant 19 (the generator's slice arbiter) survives because it moves only the timing of port events, within
-what the interface allows, and `make bench`'s deal monitor, which catches it, looks inside the design (*Mutant survivors*). Because an
-open item remains, `signoff run --release` was not run. At f6fa6fe, `make signoff` judged each run by its exit
-status, which is 0 for SIGNOFF OPEN, so that run ended with status 0; the target now reads each run's verdict and fails
-on anything but SIGNOFF PASS (`make signoff-verdicts`, which fails on the release run's verdicts).
+The run was made in a checkout outside the project's working copy, where the lock comparison has nothing to read and
+is not applicable, so each count is one less than in the working copy. The top meets every timing, electrical, clock,
+power, IR, DRC, LVS and routing check; its one open item is the mutant score, where mutant 19 (the generator's slice
+arbiter) survives because it moves only the timing of port events, within what the interface allows, and `make
+bench`'s deal monitor, which catches it, looks inside the design (*Mutant survivors*). Because an open item remains,
+`signoff run --release` was not run, and `make signoff` ends with status 1 on the two `SIGNOFF OPEN` verdicts.
+
+## Release 1.1
+
+Release 1.1 (tag `v1.1`) is release 1.0's design rebuilt from an empty build folder, with the figures of run 24
+above. The RTL, testbench, constraints and sign-off configurations are release 1.0's. The flow differs in three
+places, each recorded in `runs/run24.rst`:
+
+- the final stage's netlist has a make rule, so that make can plan a run from an empty folder;
+- the clock-tree stage repeats exactly (macros taken in name order, mirroring in a process of its own), so that a
+  second build of the slice from the committed files gives the same database at every stage;
+- the threshold-voltage stage also takes registers to SLVT where a path's gates are all SLVT already, and aims for
+  50 ps more on paths into a slice's inputs, whose setup the slice's timing model takes at no input slew (flat timing
+  had slice 3's partial sum inputs at -23.2 ps).
+
+Open in it: the top's mutant score (both configurations), and the items under *Open items*.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) holds the frozen design and the late change as an ECO on it, with the figures of the release
-run above. In it:
+Release 1.0 (tag `v1.0`) holds the frozen design and the late change as an ECO on it, with the figures of its release
+run, `make -j2 signoff` at commit f6fa6fe (`runs/run23.rst`): `dce_slice` and the late change's slice `SIGNOFF PASS`,
+both top configurations `SIGNOFF OPEN` with the mutants open. That run reused the build folder of runs 22 and 23, and
+its clock-tree stage was not exactly repeatable, so its databases cannot be rebuilt byte for byte. In it:
 
 - the RTL, testbench, reference model and protocol models, frozen at the specification's RTL freeze;
 - the Yosys and OpenROAD flow of both levels from synthesis to GDS, with three timing ECO rounds and a
@@ -47,54 +64,48 @@ run above. In it:
   frozen slice's final database, with its own sign-off configurations at both levels;
 - `make handoff`, which builds the views for chip integration (*Integration of guangxi-dce*).
 
-Open in it: the top's mutant score (both configurations), and the limits of the build described under *Open items*.
-The make run that gave its figures reused the build folder of runs 22 and 23, whose stages make found up to date by
-content at the release commit; a run from an empty build folder was not made in this release (it takes longer than
-one working session), and the slice's clock-tree stage was not exactly repeatable (`runs/run23.rst`; fixed after
-the release, `runs/run24.rst`).
-
 ## Targets and measured figures
 
 Slacks, power and IR drop rest on the SRAMs' typical-only views and power estimates, so they are estimates. Figures
-are the release run's (commit f6fa6fe, on run 22's slice and run 23's top) unless a row says otherwise; the
+are run 24's (`make signoff` from an empty build folder, ending at commit f1bf542) unless a row says otherwise; the
 records give each stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, release run |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, release run |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | release run |
-| slice setup at SS, extracted | 0 ps | +7.0 ps | release run |
-| slice setup by stage | -- | -76.7 ps at global route, -91.0 ps routed, -15.8, -3.8 and -6.9 ps after the three ECO rounds, +7.0 ps after the threshold-voltage stage | run 22 |
-| slice hold at SS and FF | 0 ps | +6.3 ps at FF | release run |
-| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 307.3 ps; 37.8 ps; 25.5 ps | release run |
-| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | release run |
-| slice DRC, LVS, routing | clean | pass; 0 router violations | release run |
-| hash to tag address slack (late change) | at least 80 ps | 312.0 ps | `make hash-slack`, release run |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | release run |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (ECO slice the same); top 25 and 18 (listed miss) | release run |
-| top setup at SS | 0 ps | +0.4 ps, `u_axi.select_y[5]_reg` into the row multiply (run 20: -56.9 ps, 63 endpoints) | release run |
-| top setup by stage | -- | +0.05 ps after the tree, -6.8 ps after global route, -25.4 ps routed, -11.1, -0.5 and +0.4 ps after the three ECO rounds, +0.4 ps after the threshold-voltage stage | runs 22 and 23 |
-| top hold | 0 ps | +5.3 ps at FF in both modes, +11.8 ps at SS | release run |
-| top slew, capacitance, fan-out | 320 ps, library limits, 32 | worst slew 293 ps (run 22: 322 ps); 0 pins over | release run |
-| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations | release run |
-| top DRC and LVS | clean | pass | release run |
-| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.47% | release run |
-| flat IR drop | 3.0% a rail | VDD 2.36%, VSS 2.04% | `make targets`, release run |
-| SLVT share | at most 32% | slice 13.9%, top 12.3% | `make targets`, release run |
-| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 27.7 ps; clock slew 37.3 ps | release run |
-| flat timing, both levels | 0 ps | setup +0.4 ps at SS, hold +1.7 ps at FF; both modes pass | `make flat-timing`, release run |
-| flat timing, ECO levels | 0 ps | setup +0.4 ps at SS, hold +1.9 ps at FF; both modes pass | `make flat-timing-eco`, release run |
-| slice port budgets | met in flat timing | every budget of every slice; slice 3's partial sum inputs use 562 of 562 ps | `make flat-timing`, release run |
-| cells, slice | about 26,000 | 41,204 placed, 45,703 at sign-off with buffers and ties (`COLUMNS` = 2) | run 22 |
-| cells, top's own logic | about 14,000 | 29,427 placed, 32,618 at sign-off | runs 22 and 23 |
-| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | release run |
-| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | release run |
-| slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | release run |
-| engine power at TT | -- | 360.8 mW, most of it the SRAMs and the four slices (estimates) | release run |
-| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 24,988 nets rerouted (every signal net, on the kept guides) | release run (`runs/run23_eco_frozen.txt`) |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +6.5 ps, hold +3.8 ps | release run |
-| ECO top | the frozen top's figures | SIGNOFF OPEN, 29 checks passed, the frozen top's figures (setup +0.4 ps, hold +5.3 ps, IR VDD 1.77%, power 361.2 mW); mutants 25 and 17 (listed miss) | release run |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, run 24 |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, run 24 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (29 with the lock) | run 24 |
+| slice setup at SS, extracted | 0 ps | +5.5 ps | run 24 |
+| slice setup by stage | -- | -76.7 ps at global route, -93.9 ps routed, -4.4, -0.6 and -14.2 ps after the three ECO rounds, +5.5 ps after the threshold-voltage stage | run 24 |
+| slice hold at SS and FF | 0 ps | +3.3 ps at FF | run 24 |
+| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 300 ps; 39.1 ps; 26.7 ps | run 24 |
+| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | run 24 |
+| slice DRC, LVS, routing | clean | pass; 0 router violations | run 24 |
+| hash to tag address slack (late change) | at least 80 ps | 299.0 ps | `make hash-slack`, run 24 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 24 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (ECO slice the same); top 25 and 18, ECO top 25 and 17 (listed miss) | run 24 |
+| top setup at SS | 0 ps | +12.1 ps, `u_axi.select_y[4]_reg` into the row multiply | run 24 |
+| top setup by stage | -- | -2.4 ps after the tree, +18.6 ps after global route, -32.7 ps routed, -8.9, +0.3 and -2.6 ps after the three ECO rounds, +12.1 ps after the threshold-voltage stage | run 24 |
+| top hold | 0 ps | +7.7 ps at FF in both modes, +18.4 ps at SS | run 24 |
+| top slew, capacitance, fan-out | 320 ps, library limits, 32 | worst slew 289 ps; 0 pins over | run 24 |
+| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations | run 24 |
+| top DRC and LVS | clean | pass | run 24 |
+| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.47% | run 24 |
+| flat IR drop | 3.0% a rail | VDD 2.36%, VSS 2.04% | `make targets`, run 24 |
+| SLVT share | at most 32% | slice 13.9%, top 12.4% | `make targets`, run 24 |
+| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 25.4 ps; clock slew 33.0 ps | run 24 |
+| flat timing, both levels | 0 ps | setup +7.5 ps at SS, hold +2.1 ps at FF; both modes pass | `make flat-timing`, run 24 |
+| flat timing, ECO levels | 0 ps | setup +5.5 ps at SS, hold +1.3 ps at FF; both modes pass | `make flat-timing-eco`, run 24 |
+| slice port budgets | met in flat timing | every budget of every slice; the closest are slice 3's weight inputs (521 of 609 ps) and miss and partial sum inputs (438 and 437 of 562 ps) | `make flat-timing`, run 24 |
+| cells, slice | about 26,000 | 41,204 placed, 45,711 at sign-off with buffers and ties (`COLUMNS` = 2) | run 24 |
+| cells, top's own logic | about 14,000 | 29,367 placed, 32,623 at sign-off | run 24 |
+| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 24 |
+| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 24 |
+| slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | run 24 |
+| engine power at TT | -- | 360.9 mW, most of it the SRAMs and the four slices (estimates) | run 24 |
+| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 25,285 nets rerouted (every signal net, on the kept guides) | run 24 (`runs/run24_eco_frozen.txt`) |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the lock); setup +5.5 ps, hold +2.9 ps | run 24 |
+| ECO top | the frozen top's figures | SIGNOFF OPEN, 28 checks passed, the frozen top's figures (setup +12.1 ps, hold +7.7 ps, IR VDD 1.77%, power 361.3 mW); mutants 25 and 17 (listed miss) | run 24 |
 
 ## Using the repository
 
@@ -139,16 +150,17 @@ Each miss is a row of `signoff/pending` with its figure.
   property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
 - Cell counts are 1.6 to 2.3 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- No `make signoff` has run to its end from an empty build folder. The first try, run 24 (`runs/run24.rst`), found
-  that make could not plan it (a missing rule for the final netlist that the late change reads, fixed in 7db594b)
-  and that the clock-tree stage's result depended on where objects lay in memory (fixed in 1cacf21 and 8dd216b).
-  Run 24 then built the slice from an empty folder, and a second empty-folder build of the slice from the same
-  commit gave the same database at every stage; its whole sign-off run gives `SIGNOFF PASS` (setup +5.5 ps, hold
-  +3.3 ps, `runs/run24_signoff_slice.txt`). The top's flow on that slice was still running when these records were
-  written (global route +18.6 ps, routed with 0 violations, -8.9 ps after its first ECO round). The whole run takes longer than one working session: the slice about 3 h from sources to its views
-  (three ECO rounds that each route every net again take two thirds of it), the top 2 h 30 min more, and the
-  sign-off runs about 2 h.
-- The release's databases (runs 22 and 23) were built with the earlier clock-tree stage, so they cannot be rebuilt
-  byte for byte from committed files. From an empty folder the slice now gets other clock-buffer names from the tree
-  on, and run 22's global-route timing and router figures (`runs/run24.rst`).
+- The slice's timing model states each input's setup as one figure at no input slew, so the top's own timing is
+  optimistic where a long wire reaches a slice pin with a slow edge (45 ps at `u_slice3/psum_ready` in run 24, at
+  154 ps of slew). The top's threshold-voltage stage aims for 50 ps more on those paths, and flat timing checks the
+  result, but the model itself is not corrected: a model with its setup tabled against the input slew would change the
+  slice's views and make the top be built again from its synthesis.
+- `make signoff` from an empty build folder takes longer than one working session: the slice about 3 h from sources to
+  its views (three ECO rounds that each route every net again take two thirds of it), the top about 2 h 30 min more,
+  and the sign-off runs and own checks about 1 h 45 min. Run 24 was made in parts over two sessions, each part
+  keeping the stages that make found up to date by content (`runs/run24.rst`).
+- Release 1.0's databases (runs 22 and 23) were built with the earlier clock-tree stage, so they cannot be rebuilt
+  byte for byte from committed files. Release 1.1's slice was built twice from an empty folder with the same
+  database at every stage; the top's clock-tree stage was repeated with the same database, but its whole flow was
+  built once.
 - `signoff run --release` has not been run, because the top has an open item.
