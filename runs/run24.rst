@@ -215,3 +215,6 @@ Excerpts: ``run24_signoff_slice.txt`` (from the first sign-off run of the same s
 ``run24_signoff_top.txt``, ``run24_signoff_slice_eco.txt``, ``run24_signoff_top_eco.txt`` and
 ``run24_eco_frozen.txt``. The slack, power and IR figures rest on the SRAMs' typical-only views and abstract power
 figures, so they are estimates. Not run: ``signoff run --release``, because the top has an open item.
+
+``make handoff`` on the same build folder afterwards wrote all 44 views of both levels, frozen and ECO (GDS, LEF,
+Liberty and SPEF at SS, TT and FF, netlist, and the SDC of each mode), and found none missing or empty.
