@@ -22,7 +22,11 @@ set_case_analysis $test_level [get_ports scan_en]
 set_case_analysis $test_level [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written without the driving cell, which would
+# otherwise be counted in every input arc and then again by the chip.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # FAN-OUT
@@ -35,10 +39,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their cells get twice the derate. The
-# slices' timing models are held to the same derate by sign-off.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */dce_slice}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34 */dce_slice}]
+# The SRAM views are typical only, so their cells get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
+
+# The slice's timing views carry the slice's own derates inside every arc,
+# checks included, so its instances take none here. Flat timing reads the
+# slices as netlists, which the derates above cover.
+set slice_views [get_lib_cells -quiet */dce_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early 1.0 -cell_delay $slice_views
+  set_timing_derate -late 1.0 -cell_delay $slice_views
+}
 
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the top's registers.

@@ -2,6 +2,7 @@ include = ["signoff/dce_top.limits.toml", "flow/dce_top/power_sources.toml"]
 design = "designs/dce_top.json"
 # Large design: every tool gets three times its default time-out.
 patience = 3
+timing.depth_derates = "the slice's Liberty carries the slice's own derates (5%, 10% on its memories) inside every arc, checks included, so its instances take 1.0"
 
 [files]
 synth = "build/dce_top/1_synth.v"

@@ -181,44 +181,6 @@ foreach item [path_cells $paths] {
 }
 puts [format "vt swap registers: %d paths under %.1f ps, %d registers swapped, worst setup %.1f ps" \
   [llength $paths] $setup_target $registers_swapped [worst max]]
-
-# HARDENED BLOCK INPUTS
-# A hardened block's timing model states each input's setup as one figure,
-# taken at no input slew, so the top does not see the block's input buffer
-# slow down under the slew of the top's own wire. Flat timing of run 24 put
-# u_slice3/psum_ready 45 ps behind the model (21.8 ps of setup in the top's
-# own timing, -23.2 ps flat, at 154 ps of slew on the pin). Paths into a
-# block's inputs therefore aim for block_margin more, gates first and then
-# their registers, and flat timing checks the result.
-set block_margin 50.0   ;# ps
-set block_inputs {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[lsearch -exact $macro_masters [$master getName]] >= 0 && ![file exists $lib_dir/[$master getName].lib]} {
-    set block_inputs [concat $block_inputs [get_pins -quiet -filter "direction == input" [$inst getName]/*]]
-  }
-}
-set block_swapped 0
-if {[llength $block_inputs] > 0} {
-  set block_target [expr {$setup_target + $block_margin}]
-  foreach registers {0 1} {
-    set paths [find_timing_paths -to $block_inputs -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max $block_target]
-    foreach item [path_cells $paths] {
-      lassign $item endpoint_name cell_names
-      foreach cell_name $cell_names {
-        set inst [sta::sta_to_db_inst [get_cells $cell_name]]
-        set hold_check [expr {$registers ? "register_hold_slack" : "min_slack_through"}]
-        if {[setup_swap $inst $cell_name [faster_master $inst $registers] $endpoint_name $hold_check]} {
-          incr block_swapped
-        }
-      }
-    }
-  }
-  puts [format "vt swap block inputs: %d cells swapped on paths under %.1f ps into %d block input pins, worst %.1f ps" \
-    $block_swapped $block_target [llength $block_inputs] \
-    [get_property [lindex [find_timing_paths -to $block_inputs -path_delay max] 0] slack]]
-}
 log_step vt_swap_setup
 
 # HOLD
