@@ -59,7 +59,8 @@ $(ECO_SLICE_DIR)/7_final.gds: $(ECO_SLICE_DIR)/7_final.odb $(FLOW_SCRIPTS)/gds_w
 
 # VIEWS
 # One session a corner, as for the frozen slice.
-$(ECO_SLICE_DIR)/dce_slice_%.lib: $(ECO_SLICE_DIR)/7_final.odb flow/scripts/views.tcl constraints/dce_slice.sdc
+$(ECO_SLICE_DIR)/dce_slice_%.lib: $(ECO_SLICE_DIR)/7_final.odb flow/scripts/views.tcl flow/scripts/liberty_tables.py \
+		constraints/dce_slice.sdc
 	$(ECO_SLICE_ENV) CORNER=$* VIEW_ODB=$(ECO_SLICE_DIR)/7_final.odb $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl \
 		> $(ECO_SLICE_DIR)/views_$*.log 2>&1 || (tail -n 20 $(ECO_SLICE_DIR)/views_$*.log; exit 1)
 $(ECO_SLICE_DIR)/dce_slice.lef: $(ECO_SLICE_DIR)/dce_slice_SS.lib

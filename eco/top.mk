@@ -30,7 +30,8 @@ $(ECO_TOP_DIR)/7_final.gds: $(ECO_TOP_DIR)/7_final.odb $(ECO_TOP_SLICE)/7_final.
 	$(GDS_RECIPE)
 
 # One session a corner, as for the frozen top.
-$(ECO_TOP_DIR)/dce_top_%.lib: $(ECO_TOP_DIR)/7_final.odb $(ECO_TOP_SLICE)/dce_slice_%.lib $(FLOW_SCRIPTS)/views.tcl
+$(ECO_TOP_DIR)/dce_top_%.lib: $(ECO_TOP_DIR)/7_final.odb $(ECO_TOP_SLICE)/dce_slice_%.lib $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/liberty_tables.py
 	$(ECO_TOP_ENV) CORNER=$* VIEW_ODB=$< $(TOP_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(ECO_TOP_DIR)/views_$*.log 2>&1 \
 		|| (tail -n 20 $(ECO_TOP_DIR)/views_$*.log; exit 1)
 $(ECO_TOP_DIR)/dce_top.lef: $(ECO_TOP_DIR)/dce_top_SS.lib

@@ -56,10 +56,14 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# $(call backend_rules,LEVEL,PREFIX,ENV,PLATFORM_FILES): clock tree, global
-# route, detailed route, a timing ECO on the extracted routed database (which
-# leaves it as it is when nothing misses), final database and GDS, for both
-# levels. Hold is repaired at SS and FF together.
+# $(call backend_rules,LEVEL,PREFIX,ENV,PLATFORM_FILES,FINAL_ENV,FINAL_VIEWS,LAST_ECO):
+# clock tree, global route, detailed route, a timing ECO on the extracted
+# routed database (which leaves it as it is when nothing misses), final
+# database and GDS, for both levels. Hold is repaired at SS and FF together.
+# The ECO rounds and later stages run in FINAL_ENV and count FINAL_VIEWS among
+# their inputs, so that a level routed on a block's early views is repaired
+# on its final ones. LAST_ECO names the ECO round that the threshold-voltage
+# stage reads.
 REPAIR_CORNERS := SS FF
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -112,40 +116,40 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route
 	$(3) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl > $(BUILD)/$(1)/6_route.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/6_route.log; exit 1)
 
-$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/6_route.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/6_route.odb $(6) FORCE
+	$$(call stamp,$$@,$$< $(4) $(6) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/stamps/eco
-	$(3) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
+	$(5) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/6_eco.log; exit 1)
 
 # Later rounds of the same ECO, each on the one before: run 17's slice kept
 # -9.5 ps after one round, since the new route moves the wires that the
 # repair was judged on.
-$(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/6_eco.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/stamps/eco2: $(BUILD)/$(1)/6_eco.odb $(6) FORCE
+	$$(call stamp,$$@,$$< $(4) $(6) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
 $(BUILD)/$(1)/6_eco2.odb: $(BUILD)/$(1)/stamps/eco2
-	$(3) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl \
+	$(5) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl \
 		> $(BUILD)/$(1)/6_eco2.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_eco2.log; exit 1)
 
-$(BUILD)/$(1)/stamps/eco3: $(BUILD)/$(1)/6_eco2.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/stamps/eco3: $(BUILD)/$(1)/6_eco2.odb $(6) FORCE
+	$$(call stamp,$$@,$$< $(4) $(6) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
 $(BUILD)/$(1)/6_eco3.odb: $(BUILD)/$(1)/stamps/eco3
-	$(3) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco2 ECO_OUTPUT=6_eco3 $(ECO_MARGINS) $(OPENROAD) \
+	$(5) CORNERS="$(REPAIR_CORNERS)" ECO_INPUT=6_eco2 ECO_OUTPUT=6_eco3 $(ECO_MARGINS) $(OPENROAD) \
 		$(FLOW_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/6_eco3.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_eco3.log; exit 1)
 
-# The third round's own route still moves wires: the slice of run 22 kept
+# The last round's own route still moves wires: the slice of run 22 kept
 # -6.9 ps of setup and -1.8 ps of hold after it. Cells on the paths left
 # then change threshold voltage only, which moves no cell and no wire.
-$(BUILD)/$(1)/stamps/vt: $(BUILD)/$(1)/6_eco3.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/vt_swap.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
+$(BUILD)/$(1)/stamps/vt: $(BUILD)/$(1)/$(7).odb $(6) FORCE
+	$$(call stamp,$$@,$$< $(4) $(6) $(FLOW_SCRIPTS)/vt_swap.tcl $(FLOW_SCRIPTS)/constraints.tcl constraints/$(1).sdc)
 $(BUILD)/$(1)/6_vt.odb: $(BUILD)/$(1)/stamps/vt
-	$(3) CORNERS="$(REPAIR_CORNERS)" VT_INPUT=6_eco3 VT_OUTPUT=6_vt $(OPENROAD) $(FLOW_SCRIPTS)/vt_swap.tcl \
+	$(5) CORNERS="$(REPAIR_CORNERS)" VT_INPUT=$(7) VT_OUTPUT=6_vt $(OPENROAD) $(FLOW_SCRIPTS)/vt_swap.tcl \
 		> $(BUILD)/$(1)/6_vt.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/6_vt.log; exit 1)
 
-$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_vt.odb FORCE
-	$$(call stamp,$$@,$$< $(4) $(FLOW_SCRIPTS)/final.tcl)
+$(BUILD)/$(1)/stamps/final: $(BUILD)/$(1)/6_vt.odb $(6) FORCE
+	$$(call stamp,$$@,$$< $(4) $(6) $(FLOW_SCRIPTS)/final.tcl)
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/stamps/final
-	$(3) FINAL_INPUT=6_vt $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
+	$(5) FINAL_INPUT=6_vt $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(BUILD)/$(1)/7_final.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/$(1)/7_final.log; exit 1)
 
 # The final stage also writes the netlist and DEF beside its database.
@@ -169,13 +173,16 @@ endef
 
 # The slice's hand-off views come from its final database. VIEW_STAGE=4_place
 # gives views with wire estimates, so that the top can be built before the
-# slice is routed (CI does this). The top's clock tree needs views from
-# 5_cts or later: on the placed slice the clock port carries the whole
+# slice is routed (CI does this). The early views, in build/LEVEL/early, come
+# from EARLY_VIEW_STAGE, and the top is placed, given its clock tree and
+# routed on them while the slice is routed. The top's clock tree needs views
+# from 5_cts or later: on the placed slice the clock port carries the whole
 # unbuffered clock net (919 fF at SS in run 17), and the top's tree then
 # reached the slices' clock pins 650 to 805 ps late.
 VIEW_STAGE ?= 7_final
+EARLY_VIEW_STAGE ?= 5_cts
 
-# $(call level_rules,LEVEL,PREFIX)
+# $(call level_rules,LEVEL,PREFIX,LAST_ECO)
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CONFIG=flow/$(1)/config.tcl SDC=constraints/$(1).sdc \
@@ -210,23 +217,39 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
 		|| (tail -n 20 $(BUILD)/$(1)/4_place.log; exit 1)
 
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
-	$$(call stamp,$$@,$$< $$($(1)_PLATFORM) $(FLOW_SCRIPTS)/views.tcl constraints/$(1).sdc)
+	$$(call stamp,$$@,$$< $$($(1)_PLATFORM) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/liberty_tables.py \
+		constraints/$(1).sdc)
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views
 	$$($(1)_ENV) CORNER=$$* VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl \
 		> $(BUILD)/$(1)/views_$$*.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/views_$$*.log; exit 1)
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_SS.lib
 
-$(call backend_rules,$(1),$(2),$$($(1)_ENV),$$($(1)_PLATFORM))
+$(BUILD)/$(1)/stamps/early-views: $(BUILD)/$(1)/$(EARLY_VIEW_STAGE).odb FORCE
+	$$(call stamp,$$@,$$< $$($(1)_PLATFORM) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/liberty_tables.py \
+		constraints/$(1).sdc)
+$(BUILD)/$(1)/early/$(1)_%.lib: $(BUILD)/$(1)/stamps/early-views
+	@mkdir -p $(BUILD)/$(1)/early
+	$$($(1)_ENV) CORNER=$$* VIEW_ODB=$(BUILD)/$(1)/$(EARLY_VIEW_STAGE).odb VIEW_DIR=$(BUILD)/$(1)/early $(OPENROAD) \
+		$(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/early/views_$$*.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/early/views_$$*.log; exit 1)
+$(BUILD)/$(1)/early/$(1).lef: $(BUILD)/$(1)/early/$(1)_SS.lib
+
+$(call backend_rules,$(1),$(2),$$($(1)_ENV),$$($(1)_PLATFORM),$$($(1)_ENV),,$(3))
 
 $(2)-synth: $(BUILD)/$(1)/1_synth.v
 $(2)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(2)-pdn: $(BUILD)/$(1)/3_pdn.odb
 $(2)-place: $(BUILD)/$(1)/4_place.odb
 $(2)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_TT.lib $(BUILD)/$(1)/$(1)_FF.lib
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-views
+$(2)-early-views: $(BUILD)/$(1)/early/$(1).lef $(BUILD)/$(1)/early/$(1)_SS.lib $(BUILD)/$(1)/early/$(1)_FF.lib
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-views $(2)-early-views
 endef
 
-$(eval $(call level_rules,dce_slice,slice))
+# The slice's threshold-voltage stage reads the second ECO round. Its third
+# round undid the second in run 25 (-0.6 ps setup and +8.9 ps hold after the
+# second, -14.2 ps and -6.7 ps after the third, as in run 24), and the stage
+# on the second round's database gives +5.8 ps and +8.9 ps, where one round
+# with margins left hold at -2.2 ps after it.
+$(eval $(call level_rules,dce_slice,slice,6_eco2))
 
 # The top's outline follows from the slice abstract, so it has its own
 # floorplan rule and reads the slice's views built above.

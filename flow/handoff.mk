@@ -8,8 +8,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # The top's own timing views, one session a corner, like the slice's.
-$(BUILD)/dce_top/dce_top_%.lib: $(BUILD)/dce_top/7_final.odb $(FLOW_SCRIPTS)/views.tcl
-	$(TOP_ENV) CORNER=$* VIEW_ODB=$< $(TOP_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/dce_top/views_$*.log 2>&1 \
+$(BUILD)/dce_top/dce_top_%.lib: $(BUILD)/dce_top/7_final.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/liberty_tables.py
+	$(TOP_FINAL_ENV) CORNER=$* VIEW_ODB=$< $(TOP_OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/dce_top/views_$*.log 2>&1 \
 		|| (tail -n 20 $(BUILD)/dce_top/views_$*.log; exit 1)
 $(BUILD)/dce_top/dce_top.lef: $(BUILD)/dce_top/dce_top_SS.lib
 
@@ -22,9 +22,9 @@ $(2)/$(1)_%.sdc: $(2)/7_final.odb constraints/$(1).sdc $(FLOW_SCRIPTS)/mode_sdc.
 		> $(2)/sdc_$$*.log 2>&1 || (tail -n 20 $(2)/sdc_$$*.log; exit 1)
 endef
 $(eval $(call handoff_sdc,dce_slice,$(BUILD)/dce_slice,$(dce_slice_ENV)))
-$(eval $(call handoff_sdc,dce_top,$(BUILD)/dce_top,$(TOP_ENV)))
+$(eval $(call handoff_sdc,dce_top,$(BUILD)/dce_top,$(TOP_FINAL_ENV)))
 $(eval $(call handoff_sdc,dce_slice,$(BUILD)/dce_slice_eco,$(dce_slice_ENV)))
-$(eval $(call handoff_sdc,dce_top,$(ECO_TOP_DIR),$(TOP_ENV)))
+$(eval $(call handoff_sdc,dce_top,$(ECO_TOP_DIR),$(TOP_FINAL_ENV)))
 
 HANDOFF_SETS := frozen/dce_slice:$(BUILD)/dce_slice frozen/dce_top:$(BUILD)/dce_top \
 	eco/dce_slice:$(BUILD)/dce_slice_eco eco/dce_top:$(ECO_TOP_DIR)

@@ -3,12 +3,22 @@
 # slice abstract rather than from a utilisation, and a bump step after the
 # grid. Synthesis, grid and placement use the stage scripts in flow/scripts.
 TOP_DIR := $(BUILD)/dce_top
-TOP_SLICE_VIEWS := $(BUILD)/dce_slice/dce_slice.lef $(BUILD)/dce_slice/dce_slice_SS.lib
 TOP_RTL := rtl/common/dce_pkg.sv $(filter-out rtl/common/dce_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
 TOP_CONFIG := flow/dce_top/config.tcl
-TOP_ENV := LEVEL=dce_top BUILD_DIR=$(TOP_DIR) CONFIG=$(TOP_CONFIG) FLOW_DIR=flow \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC=constraints/dce_top.sdc TMPDIR=/tmp
 TOP_OPENROAD := openroad -exit -no_init -threads 4
+
+# SLICE VIEWS
+# Synthesis, floorplan, grid, placement, clock tree and route read the
+# slice's early views, from its clock tree stage, so that they run while the
+# slice is routed. The ECO rounds and later stages read its final views.
+# TOP_BLOCK_VIEWS=final puts the final views in every stage (CI builds them
+# from the placed slice).
+TOP_BLOCK_VIEWS ?= early
+TOP_SLICE_FINAL_VIEWS := $(foreach file,dce_slice.lef dce_slice_SS.lib dce_slice_FF.lib,$(BUILD)/dce_slice/$(file))
+TOP_SLICE_VIEWS := $(if $(filter early,$(TOP_BLOCK_VIEWS)),$(subst dce_slice/,dce_slice/early/,$(TOP_SLICE_FINAL_VIEWS)),$(TOP_SLICE_FINAL_VIEWS))
+TOP_FINAL_ENV := LEVEL=dce_top BUILD_DIR=$(TOP_DIR) CONFIG=$(TOP_CONFIG) FLOW_DIR=flow \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC=constraints/dce_top.sdc TMPDIR=/tmp
+TOP_ENV := $(TOP_FINAL_ENV) BLOCK_VIEWS=$(TOP_BLOCK_VIEWS)
 
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) $(TOP_CONFIG) flow/scripts/synth.tcl $(TOP_SLICE_VIEWS)
 	mkdir -p $(TOP_DIR)/reports
@@ -26,7 +36,7 @@ $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/3_pdn.odb flow/dce_top/bumps.tcl $(TOP
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/power_sources.toml flow/scripts/place.tcl \
     flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/dce_top/channels.tcl constraints/dce_top.sdc \
-    $(TOP_CONFIG)
+    $(TOP_CONFIG) $(TOP_SLICE_VIEWS)
 	$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/place.tcl > $(TOP_DIR)/4_place.log 2>&1
 
 # The bump table is committed, because the sign-off configuration includes it.
@@ -34,7 +44,10 @@ top-power-sources: $(TOP_DIR)/power_sources.toml
 	cp $< flow/dce_top/power_sources.toml
 
 BLOCKS_dce_top := dce_slice
-$(eval $(call backend_rules,dce_top,top,$(TOP_ENV),$(TOP_CONFIG) flow/scripts/platform.tcl))
+# The top keeps three ECO rounds: run 24's top was at -12.5 ps of hold after
+# its second.
+$(eval $(call backend_rules,dce_top,top,$(TOP_ENV),$(TOP_CONFIG) flow/scripts/platform.tcl $(TOP_SLICE_VIEWS),$(TOP_FINAL_ENV),\
+	$(TOP_SLICE_FINAL_VIEWS),6_eco3))
 
 top-place: $(TOP_DIR)/4_place.odb top-check-floorplan
 

@@ -868,7 +868,7 @@ log_step gate_balance
 if {[llength $root_clock_pins] > 0} {
   set insertions {}
   foreach master $root_fed_macros {
-    set path $build/../$master/${master}_insertion.txt
+    set path $build/../$master/$block_views${master}_insertion.txt
     if {![file exists $path]} {
       error "$path is missing: the top's tree needs the block's views from its clock tree or later"
     }

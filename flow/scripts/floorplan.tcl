@@ -8,7 +8,7 @@ foreach vt $vt_list {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach master $macro_masters {
-  read_lef [expr {[file exists $platform/lef/$master.lef] ? "$platform/lef/$master.lef" : "$build/../$master/$master.lef"}]
+  read_lef [expr {[file exists $platform/lef/$master.lef] ? "$platform/lef/$master.lef" : "$build/../$master/$block_views$master.lef"}]
 }
 
 read_verilog $build/1_synth.v

@@ -5,6 +5,12 @@ file mkdir $reports
 set platform $::env(PLATFORM_DIR)
 set_thread_count $threads
 
+# BLOCK VIEWS
+# A hardened block's views come from its final database, or from its clock
+# tree stage where BLOCK_VIEWS is early, so that this level can be placed and
+# routed while the block is still being routed.
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) eq "early" ? "early/" : ""}]
+
 # LIBERTY
 # One corner a session, SS unless CORNER names TT or FF, except in the stages
 # that repair hold, which load SS and FF together through CORNERS. Cell
@@ -25,7 +31,7 @@ foreach lib_corner $corners {
     read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
   }
   foreach master $macro_masters {
-    set view [expr {[file exists $lib_dir/$master.lib] ? "$lib_dir/$master.lib" : "$build/../$master/${master}_$lib_corner.lib"}]
+    set view [expr {[file exists $lib_dir/$master.lib] ? "$lib_dir/$master.lib" : "$build/../$master/$block_views${master}_$lib_corner.lib"}]
     read_liberty {*}$corner_args $view
   }
 }

@@ -16,11 +16,12 @@ foreach vt $vt_list {
   lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
 set libs [lsort -unique $libs]
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) eq "early" ? "early/" : ""}]
 set macro_libs {}
 foreach master $macro_masters {
   set view $lib_dir/$master.lib
   if {![file exists $view]} {
-    set view $build/../$master/${master}_SS.lib
+    set view $build/../$master/$block_views${master}_SS.lib
   }
   lappend macro_libs $view
 }
