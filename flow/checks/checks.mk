@@ -1,26 +1,66 @@
 # FLAT TIMING
 # The top and its four slices as one netlist, from the final netlists and
-# parasitics that each level's whole sign-off run leaves. One sta session for
-# each mode and corner, with reports in build/flat.
+# parasitics that each level's whole sign-off run leaves, and beside it the
+# top's own timing of the same run, with the slices by the Liberty views that
+# the top's sign-off reads. The two are compared at every slice pin. One sta
+# session for each view, mode and corner, two at a time, with reports in
+# build/flat.
 FLAT_DIR := $(BUILD)/flat
 FLAT_SLICE_RUN ?= $(BUILD)/signoff/dce_slice
 FLAT_TOP_RUN ?= $(BUILD)/signoff/dce_top
+FLAT_SLICE_VIEWS ?= $(BUILD)/dce_slice
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_TIMEOUT ?= 3600
+FLAT_LIMIT_PS ?= 5
 STA ?= sta -no_init -no_splash -exit
 
-# $(call flat_run,SLICE_RUN,TOP_RUN,OUT,MODE,CORNER)
-flat_run = FLAT_MODE=$(4) FLAT_CORNER=$(5) SLICE_RUN=$(1) TOP_RUN=$(2) FLAT_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-	TMPDIR=/tmp timeout $(FLAT_TIMEOUT) $(STA) flow/checks/flat_timing.tcl > $(3)/$(4)_$(5).log 2>&1
+# $(call flat_session,VIEW,SLICE_RUN,TOP_RUN,SLICE_LIB,OUT,MODE,CORNER,LOG)
+flat_session = FLAT_VIEW=$(1) SLICE_RUN=$(2) TOP_RUN=$(3) SLICE_LIB=$(4) FLAT_OUT=$(5) FLAT_MODE=$(6) FLAT_CORNER=$(7) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp timeout $(FLAT_TIMEOUT) $(STA) flow/checks/flat_timing.tcl > $(8) 2>&1
 
+# $(call flat_run,SLICE_RUN,TOP_RUN,OUT,MODE,CORNER)
+flat_run = $(call flat_session,flat,$(1),$(2),,$(3),$(4),$(5),$(3)/$(4)_$(5).log)
+
+# flat-session.VIEW.MODE.CORNER runs one session. A session that stops early,
+# or runs out of time, gets a FAIL line of its own at the end of its report.
+flat_sessions = $(foreach view,flat own,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(view).$(mode).$(corner))))
+
+flat-session.%:
+	@set -- $(subst ., ,$*); \
+	name=$$([ $$1 = own ] && echo own_)$$2_$$3; \
+	mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/$$name.rpt $(FLAT_DIR)/$$name.pins; \
+	$(call flat_session,$$1,$(FLAT_SLICE_RUN),$(FLAT_TOP_RUN),$(FLAT_SLICE_VIEWS)/dce_slice_$$3.lib,$(FLAT_DIR),$$2,$$3,$(FLAT_DIR)/$$name.log); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && ! tail -n 1 $(FLAT_DIR)/$$name.rpt 2>/dev/null | grep -q ': FAIL'; then \
+	  echo "flat_timing $$1 $$2 $$3: FAIL (session ended with status $$status$$([ $$status -eq 124 ] && echo ', time-out'))" \
+	    >> $(FLAT_DIR)/$$name.rpt; \
+	fi; \
+	exit $$status
+
+# $(call boundary_compare,OUT,MODE,CORNER) compares the two views' pins.
+boundary_compare = python3 flow/checks/boundary_compare.py --flat $(1)/$(2)_$(3).pins --own $(1)/own_$(2)_$(3).pins \
+	--mode $(2) --corner $(3) --limit $(FLAT_LIMIT_PS) --report $(1)/boundary_$(2)_$(3).rpt --table $(1)/boundary_$(2)_$(3).rst
+
+# Every session runs, and then every comparison, whatever the sessions'
+# verdicts. Setup is judged at SS and hold at FF.
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix flat-session.,$(flat_sessions)) > $(FLAT_DIR)/sessions.log 2>&1 \
+	  || status=1; \
+	for session in $(flat_sessions); do \
+	  set -- $$(echo $$session | tr . ' '); \
+	  name=$$([ $$1 = own ] && echo own_)$$2_$$3; \
+	  verdict=$$(tail -n 1 $(FLAT_DIR)/$$name.rpt 2>/dev/null); \
+	  echo "$${verdict:-flat_timing $$1 $$2 $$3: FAIL (no report)}"; \
+	  case "$$verdict" in *": PASS") ;; *) status=1 ;; esac; \
+	done; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    $(call flat_run,$(FLAT_SLICE_RUN),$(FLAT_TOP_RUN),$(FLAT_DIR),$${mode},$${corner}) || status=1; \
-	    tail -n 1 $(FLAT_DIR)/$${mode}_$${corner}.log; \
+	    $(call boundary_compare,$(FLAT_DIR),$${mode},$${corner}) > /dev/null || status=1; \
+	    tail -n 1 $(FLAT_DIR)/boundary_$${mode}_$${corner}.rpt 2>/dev/null \
+	      || echo "boundary_timing $${mode} $${corner}: FAIL (no report)"; \
 	  done; \
 	done; \
 	exit $$status
@@ -29,7 +69,7 @@ flat-timing:
 # four places.
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_eco FLAT_SLICE_RUN=$(BUILD)/signoff/dce_slice_eco \
-		FLAT_TOP_RUN=$(BUILD)/signoff/dce_top_eco
+		FLAT_TOP_RUN=$(BUILD)/signoff/dce_top_eco FLAT_SLICE_VIEWS=$(BUILD)/dce_slice_eco
 
 # The script must fail on a slice whose parasitics stop halfway and on a top
 # without parasitics.
@@ -46,6 +86,39 @@ flat-timing-fault:
 	! $(call flat_run,$(FLAT_SLICE_RUN),$(FLAT_FAULT_DIR)/top,$(FLAT_FAULT_DIR),shift,FF)
 	grep -q '^FAIL inputs: top_spef' $(FLAT_FAULT_DIR)/shift_FF.rpt
 	@echo "flat_timing fails on the truncated and the missing parasitics, as it must"
+
+# The comparison must fail when the own view reads a slice view written as
+# release 1.1 wrote it, with scalar setup and hold taken at no input slew and
+# no derate inside its arcs, and list slice 3's psum_ready among the failures.
+# The view is written by that release's own script from the slice's final
+# database. The comparison must also fail on a flat session cut short.
+BOUNDARY_FAULT_DIR = $(FLAT_DIR)/boundary_fault
+BOUNDARY_FAULT_ODB ?= $(BUILD)/dce_slice/7_final.odb
+BOUNDARY_FAULT_RELEASE ?= 8e6bf52
+BOUNDARY_FAULT_VIEWS = $(BOUNDARY_FAULT_DIR)/release_views
+
+boundary-timing-fault:
+	rm -rf $(BOUNDARY_FAULT_DIR)
+	mkdir -p $(BOUNDARY_FAULT_VIEWS) $(BOUNDARY_FAULT_DIR)/cut
+	git show $(BOUNDARY_FAULT_RELEASE):flow/scripts/views.tcl > $(BOUNDARY_FAULT_VIEWS)/views.tcl
+	git show $(BOUNDARY_FAULT_RELEASE):flow/scripts/platform.tcl > $(BOUNDARY_FAULT_VIEWS)/platform.tcl
+	ln -s $(abspath $(BOUNDARY_FAULT_ODB)) $(BOUNDARY_FAULT_VIEWS)/7_final.odb
+	LEVEL=dce_slice BUILD_DIR=$(BOUNDARY_FAULT_VIEWS) CONFIG=flow/dce_slice/config.tcl SDC=constraints/dce_slice.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp CORNER=SS VIEW_ODB=$(BOUNDARY_FAULT_VIEWS)/7_final.odb \
+	  openroad -exit -no_init -threads 4 $(BOUNDARY_FAULT_VIEWS)/views.tcl > $(BOUNDARY_FAULT_VIEWS)/views_SS.log 2>&1 \
+	  || (tail -n 20 $(BOUNDARY_FAULT_VIEWS)/views_SS.log; exit 1)
+	grep -q 'constraint(scalar)' $(BOUNDARY_FAULT_VIEWS)/dce_slice_SS.lib
+	-$(MAKE) --no-print-directory -k -j2 FLAT_DIR=$(BOUNDARY_FAULT_DIR) FLAT_SLICE_VIEWS=$(BOUNDARY_FAULT_VIEWS) \
+	  flat-session.flat.func.SS flat-session.own.func.SS > $(BOUNDARY_FAULT_DIR)/sessions.log 2>&1
+	grep -q ': PASS$$' $(BOUNDARY_FAULT_DIR)/own_func_SS.rpt
+	! $(call boundary_compare,$(BOUNDARY_FAULT_DIR),func,SS)
+	grep -Eq '^FAIL u_slice3/psum_ready input setup: own -?[0-9.]+ ps, flat -?[0-9.]+ ps' \
+	  $(BOUNDARY_FAULT_DIR)/boundary_func_SS.rpt
+	head -n -1 $(BOUNDARY_FAULT_DIR)/func_SS.pins > $(BOUNDARY_FAULT_DIR)/cut/func_SS.pins
+	cp $(BOUNDARY_FAULT_DIR)/own_func_SS.pins $(BOUNDARY_FAULT_DIR)/cut/own_func_SS.pins
+	! $(call boundary_compare,$(BOUNDARY_FAULT_DIR)/cut,func,SS)
+	grep -q '^FAIL .*func_SS.pins has no end line' $(BOUNDARY_FAULT_DIR)/cut/boundary_func_SS.rpt
+	@echo "boundary timing fails on the release 1.1 view of the slice, u_slice3/psum_ready among the failures, and on a session cut short, as it must"
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # The SLVT share of each level, each level's IR share and the flat IR sum
@@ -94,7 +167,7 @@ targets-fault-ir:
 	grep -Eq '^FAIL ir_share/dce_slice +VDD' $(TARGETS_FAULT_DIR)/ir.txt
 	grep -Eq '^FAIL ir_flat/VDD +[0-9.]+ mV' $(TARGETS_FAULT_DIR)/ir.txt
 
-.PHONY: flat-timing flat-timing-eco flat-timing-fault targets targets-fault targets-fault-slvt targets-fault-ir
+.PHONY: flat-timing flat-timing-eco flat-timing-fault boundary-timing-fault targets targets-fault targets-fault-slvt targets-fault-ir
 
 # HASH RESERVE
 # Setup slack of the paths from the set hash's input registers to the tag

@@ -4,8 +4,10 @@ set corner $::env(FLAT_CORNER)
 set slice_run $::env(SLICE_RUN)
 set top_run $::env(TOP_RUN)
 set out $::env(FLAT_OUT)
+set view [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : "flat"}]
+set run_name [expr {$view eq "own" ? "own_${mode}_$corner" : "${mode}_$corner"}]
 file mkdir $out
-set report [open $out/${mode}_$corner.rpt w]
+set report [open $out/$run_name.rpt w]
 set failures {}
 
 proc say {line} {
@@ -19,10 +21,11 @@ proc fail {what detail} {
 }
 
 proc finish {} {
+  set title [expr {$::view eq "own" ? "flat_timing own" : "flat_timing"}]
   if {[llength $::failures]} {
-    say "flat_timing $::mode $::corner: FAIL ([join [lsort -unique $::failures] {, }])"
+    say "$title $::mode $::corner: FAIL ([join [lsort -unique $::failures] {, }])"
   } else {
-    say "flat_timing $::mode $::corner: PASS"
+    say "$title $::mode $::corner: PASS"
   }
   close $::report
   exit [expr {[llength $::failures] ? 1 : 0}]
@@ -39,11 +42,15 @@ proc captured {command} {
   return [string trim $text]
 }
 
-if {$mode ni {func shift} || $corner ni {SS TT FF}} {
-  fail arguments "mode $mode and corner $corner, expected func or shift and SS, TT or FF"
+if {$mode ni {func shift} || $corner ni {SS TT FF} || $view ni {flat own}} {
+  fail arguments "view $view, mode $mode and corner $corner, expected flat or own, func or shift and SS, TT or FF"
   finish
 }
-say "flat timing of dce_top with four dce_slice netlists, mode $mode, corner $corner"
+if {$view eq "own"} {
+  say "own timing of dce_top with four dce_slice timing models, mode $mode, corner $corner"
+} else {
+  say "flat timing of dce_top with four dce_slice netlists, mode $mode, corner $corner"
+}
 
 # SESSION
 sta::set_thread_count 4
@@ -54,11 +61,21 @@ suppress_msg 1212
 suppress_msg 1010
 
 # INPUTS
-set inputs [list \
-  slice_netlist $slice_run/layout/final.v \
-  slice_spef $slice_run/parasitics/$corner.spef \
-  top_netlist $top_run/layout/final.v \
-  top_spef $top_run/parasitics/$corner.spef]
+# The own view is what the top's sign-off run times: the top's netlist and
+# parasitics, with each slice by its Liberty.
+if {$view eq "own"} {
+  set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : ""}]
+  set inputs [list \
+    slice_liberty $slice_lib \
+    top_netlist $top_run/layout/final.v \
+    top_spef $top_run/parasitics/$corner.spef]
+} else {
+  set inputs [list \
+    slice_netlist $slice_run/layout/final.v \
+    slice_spef $slice_run/parasitics/$corner.spef \
+    top_netlist $top_run/layout/final.v \
+    top_spef $top_run/parasitics/$corner.spef]
+}
 foreach {name path} $inputs {
   if {![file isfile $path] || [file size $path] == 0} {
     fail inputs "$name $path is missing or empty"
@@ -96,13 +113,24 @@ foreach vt {L R SL} {
   close $stream
   read_liberty $out/liberty/$seq
 }
-foreach macro {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64} {
+set macros {fakeram_256x128 fakeram7_256x34 fakeregfile_64x64}
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
+}
+lappend macros dce_slice
+if {$view eq "own"} {
+  set message [captured {read_liberty $slice_lib}]
+  if {[regexp -line {^Error.*$} $message line] || ![llength [get_lib_cells -quiet */dce_slice]]} {
+    fail liberty "$slice_lib gives no dce_slice cell[expr {$message eq "" ? "" : ", $line"}]"
+    finish
+  }
 }
 
 # NETLISTS
 set message [captured {
-  read_verilog $slice_run/layout/final.v
+  if {$view eq "flat"} {
+    read_verilog $slice_run/layout/final.v
+  }
   read_verilog $top_run/layout/final.v
   link_design dce_top
 }]
@@ -127,7 +155,7 @@ if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
 # divider is each file's own, since a flat layout's names may hold slashes.
 proc read_parasitics {} {
   set files [list {} $::top_run/parasitics/$::corner.spef]
-  foreach slice $::slices {
+  foreach slice [expr {$::view eq "flat" ? $::slices : {}}] {
     lappend files $slice $::slice_run/parasitics/$::corner.spef
   }
   foreach {path file} $files {
@@ -167,7 +195,9 @@ if {[llength $failures]} {
 # Port delays count from the mean clock arrival at one level's own registers,
 # as in that level's sign-off run, where a slice is a macro. While the top's
 # constraints are read, register queries see only the top's registers, and
-# later each slice's in turn.
+# later each slice's in turn. Memories and slice models are left out in both
+# views, as sign-off leaves out every block, although the timer counts a cell
+# with setup checks as a register.
 set register_scope [sta::top_instance]
 rename ::sta::all_registers ::sta::all_registers_flat
 proc ::sta::all_registers {args} {
@@ -179,7 +209,7 @@ proc ::sta::all_registers {args} {
   set kept {}
   foreach object $found {
     set instance [expr {$pins ? [$object instance] : $object}]
-    if {[$instance parent] eq $::register_scope} {
+    if {[$instance parent] eq $::register_scope && [get_property $instance ref_name] ni $::macros} {
       lappend kept $object
     }
   }
@@ -253,8 +283,13 @@ if {[llength $unannotated]} {
 }
 
 # CONSTRAINED ENDPOINTS
+# In the own view, a slice input that the model gives no check is an
+# unconstrained endpoint. That is for the top's sign-off to judge, so it is
+# listed here only.
 set message [captured {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
-if {$message ne ""} {
+if {$message ne "" && $view eq "own"} {
+  say "check_setup in the own view: [lindex [split $message \n] 0]"
+} elseif {$message ne ""} {
   set lines [split $message \n]
   fail constrained "check_setup is not clean, [lindex $lines 0]"
   foreach line [lrange $lines 1 20] {
@@ -264,7 +299,7 @@ if {$message ne ""} {
 
 # SLACK
 set checks [dict get {SS {max min} TT {max min} FF {min}} $corner]
-set paths [open $out/${mode}_${corner}_paths.rpt w]
+set paths [open $out/${run_name}_paths.rpt w]
 say ""
 say [format "%-6s %10s %12s %10s" check "WNS (ps)" "TNS (ps)" failing]
 foreach side $checks {
@@ -273,7 +308,7 @@ foreach side $checks {
   set total [total_negative_slack -$side]
   set failing [sta::endpoint_violation_count $side]
   say [format "%-6s %10.1f %12.1f %10d" $check $worst $total $failing]
-  if {$failing > 0} {
+  if {$failing > 0 && $view eq "flat"} {
     fail $check "$failing endpoints, worst [format %.1f $worst] ps"
   }
   sta::redirect_string_begin
@@ -286,13 +321,8 @@ foreach side $checks {
 }
 close $paths
 
-# SLICE PORT BUDGETS
-# Each slice pin group is timed through its boundary pins, and its use of the
-# cycle outside the slice is put in the terms of the slice's own constraints:
-# for an input, the arrival at the pin after the mean clock arrival at that
-# slice's registers, and for an output, the time from the pin to the capture,
-# with the setup uncertainty, before the next mean arrival. The budgets are the
-# slice's sign-off figures, the largest that applies to each pin.
+# PORT BUDGETS
+# The slice's sign-off figures, the largest that applies to each pin
 proc port_budgets {direction mode} {
   set stream [open $::root/signoff/dce_slice.toml]
   set text [read $stream]
@@ -325,26 +355,66 @@ proc budget_of {budgets name} {
   return $found
 }
 
-# The worst slack through the pins, and the most of the cycle that the top
-# uses on any of the 200 worst paths between core clock registers. Paths list
-# leaf pins only, so the wire across the edge counts to the top in both
-# directions: an input is taken at its first pin inside the slice, and an
-# output at its last pin inside, as the required time there.
-proc boundary {pins side slice direction mean} {
-  set worst ""
-  set used ""
-  set count [expr {$side eq "max" ? 200 : 1}]
-  foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count $count -endpoint_path_count 1] {
+proc shown {value {digits 0}} {
+  if {$value eq ""} {
+    return -
+  }
+  return [format %.${digits}f $value]
+}
+
+# SLICE PINS
+# The worst setup and hold slack of the paths through every slice pin, by a
+# path search through the pin, which is a leaf pin in the own view and a
+# hierarchical one flat. The timer's pin slacks are not used: their required
+# times carry the reconvergence credit of each endpoint's worst path, and
+# flat, a top register's hold path into slice 3's fill_data[51] read 175.9 ps
+# at the pin's load where the path itself has 112.3 ps.
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# A pin in a clock network is listed but not timed, since flat its paths
+# include the slice's own.
+proc in_clock_network {pin} {
+  if {[$pin is_leaf]} {
+    return [sta::is_clock $pin]
+  }
+  set connected [$pin connected_pin_iterator]
+  set found 0
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] && [sta::is_clock $other]} {
+      set found 1
+      break
+    }
+  }
+  $connected finish
+  return $found
+}
+
+# The pin's worst setup and hold slack, and the edge of its worst setup path
+# between core clock registers. Paths list leaf pins only, so the wire across
+# the edge counts to the top in both directions: an input is taken at the
+# arrival at its first pin inside the slice, and an output at its last pin
+# inside, as the required time there. In the own view that pin is the slice
+# pin itself.
+proc pin_timing {pin slice direction} {
+  set worst [dict create max "" min ""]
+  set edge ""
+  foreach path_end [find_timing_paths -through $pin -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+    set side [$path_end min_max]
     set slack [get_property $path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {![finite $slack]} {
+      continue
+    }
+    if {[dict get $worst $side] eq "" || $slack < [dict get $worst $side]} {
+      dict set worst $side $slack
     }
     set launch [get_property $path_end startpoint_clock]
     set capture [get_property $path_end endpoint_clock]
     if {$side ne "max" || $launch eq "" || $capture eq "" || [get_name $launch] ne "clk" || [get_name $capture] ne "clk"} {
       continue
     }
-    set edge ""
     foreach point [get_property $path_end points] {
       set inside [string match $slice/* [get_full_name [get_property $point pin]]]
       if {$direction eq "input" && $inside} {
@@ -357,37 +427,99 @@ proc boundary {pins side slice direction mean} {
         break
       }
     }
-    if {$edge eq ""} {
-      continue
-    }
-    if {$direction eq "input"} {
-      set share [expr {$edge - $mean}]
-    } else {
-      set share [expr {$::period + $mean - $::uncertainty - $edge}]
-    }
-    if {$used eq "" || $share > $used} {
-      set used $share
-    }
   }
-  return [list $worst $used]
+  return [list [dict get $worst max] [dict get $worst min] $edge]
 }
 
-proc shown {value} {
-  expr {$value eq "" ? "-" : [format %.0f $value]}
-}
-
+# The boundary data for the comparison of the two views
 set period [get_property [get_clocks clk] period]
 set uncertainty 28.0                ;# setup, at both levels
+set pins_file [open $out/$run_name.pins w]
+puts $pins_file "boundary_pins $view $mode $corner"
+puts $pins_file "period [format %.3f $period]"
+puts $pins_file "uncertainty $uncertainty"
+foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+  puts $pins_file "reference [join [split $chosen ,]]"
+}
+
+set pin_count 0
+set timed_count 0
+set search_start [clock milliseconds]
+foreach slice $slices {
+  foreach direction {input output} {
+    foreach pin [get_pins -quiet -filter "direction == $direction" $slice/*] {
+      # The slice's views list its supply pins as inputs.
+      if {[get_property $pin lib_pin_name] in {VDD VSS}} {
+        continue
+      }
+      set full_name [get_full_name $pin]
+      incr pin_count
+      if {[in_clock_network $pin]} {
+        puts $pins_file "pin $full_name $direction clock"
+        continue
+      }
+      set timing($full_name) [pin_timing $pin $slice $direction]
+      lassign $timing($full_name) setup hold
+      puts $pins_file "pin $full_name $direction [shown $setup 3] [shown $hold 3]"
+      if {$setup ne "" || $hold ne ""} {
+        incr timed_count
+      }
+    }
+  }
+}
+say ""
+say [format "slice pins: %d, %d with paths, searched in %.0f s, in %s" $pin_count $timed_count \
+  [expr {([clock milliseconds] - $search_start) / 1000.0}] $out/$run_name.pins]
+if {$timed_count == 0} {
+  fail pins "no slice pin has a path"
+}
+
+# SLICE PORT BUDGETS
+# Each slice pin group's use of the cycle outside the slice, from its pins'
+# worst setup paths, in the terms of the slice's own constraints: for an
+# input, the arrival after the mean clock arrival at that slice's registers,
+# and for an output, the time from the pin to the capture, with the setup
+# uncertainty, before the next mean arrival. The own view has no slice
+# registers, so the comparison takes its edges against the flat mean.
+proc extreme {values direction} {
+  set found ""
+  foreach value $values {
+    if {$value ne "" && ($found eq "" || ($direction eq "input" ? $value > $found : $value < $found))} {
+      set found $value
+    }
+  }
+  return $found
+}
+
+proc least {values} {
+  set found ""
+  foreach value $values {
+    if {$value ne "" && ($found eq "" || $value < $found)} {
+      set found $value
+    }
+  }
+  return $found
+}
+
 set budget_table {}
 foreach direction {input output} {
   dict set budget_table $direction [port_budgets $direction $mode]
 }
+set group_count 0
 say ""
 say "slice port budgets at $corner, $mode, period [format %.0f $period] ps"
-say [format "%-9s %-7s %-4s %8s %8s %8s %10s %10s" slice group dir budget used margin setup hold]
+if {$view eq "own"} {
+  say [format "%-9s %-7s %-4s %8s %8s %10s %10s" slice group dir budget edge setup hold]
+} else {
+  say [format "%-9s %-7s %-4s %8s %8s %8s %10s %10s" slice group dir budget used margin setup hold]
+}
 foreach slice $slices {
-  set register_scope [get_cells $slice]
-  set mean [mean_clock_arrival clk]
+  set mean ""
+  if {$view eq "flat"} {
+    set register_scope [get_cells $slice]
+    set mean [mean_clock_arrival clk]
+    puts $pins_file "mean $slice [format %.3f $mean]"
+  }
   foreach group {req_* wgt_* miss_* fill_* psum_* ctl_* rst_n} {
     foreach direction {input output} {
       set pins [get_pins -quiet -filter "direction == $direction" $slice/$group]
@@ -395,6 +527,9 @@ foreach slice $slices {
         continue
       }
       set budget ""
+      set setups {}
+      set holds {}
+      set edges {}
       foreach pin $pins {
         set limit [budget_of [dict get $budget_table $direction] [get_property $pin lib_pin_name]]
         if {$limit eq ""} {
@@ -402,16 +537,41 @@ foreach slice $slices {
         } elseif {$budget eq "" || $limit > $budget} {
           set budget $limit
         }
+        if {[info exists timing([get_full_name $pin])]} {
+          lassign $timing([get_full_name $pin]) setup hold edge
+          lappend setups $setup
+          lappend holds $hold
+          lappend edges $edge
+        }
       }
-      lassign [boundary $pins max $slice $direction $mean] setup used
-      lassign [boundary $pins min $slice $direction $mean] hold
+      set setup [least $setups]
+      set hold [least $holds]
+      set edge [extreme $edges $direction]
+      puts $pins_file "group $slice [string trimright $group _*] $direction [shown $budget 3] [shown $edge 3] [shown $setup 3] [shown $hold 3]"
+      incr group_count
+      set setup_text [expr {$setup eq "" ? "none" : [format %.1f $setup]}]
+      set hold_text [expr {$hold eq "" ? "none" : [format %.1f $hold]}]
+      if {$view eq "own"} {
+        say [format "%-9s %-7s %-4s %8s %8s %10s %10s" $slice $group [string range $direction 0 2] \
+          [shown $budget] [shown $edge] $setup_text $hold_text]
+        continue
+      }
+      set used ""
+      if {$edge ne ""} {
+        set used [expr {$direction eq "input" ? $edge - $mean : $period + $mean - $uncertainty - $edge}]
+      }
       set margin [expr {$budget eq "" || $used eq "" ? "" : $budget - $used}]
       say [format "%-9s %-7s %-4s %8s %8s %8s %10s %10s" $slice $group [string range $direction 0 2] \
-        [shown $budget] [shown $used] [shown $margin] \
-        [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+        [shown $budget] [shown $used] [shown $margin] $setup_text $hold_text]
     }
   }
 }
-say "budget and used in ps after the mean clock arrival at the slice's registers, without the slice's own driving cell"
+if {$view eq "own"} {
+  say "budget in ps after the mean clock arrival at the slice's registers, edge in ps after the clock's source edge"
+} else {
+  say "budget and used in ps after the mean clock arrival at the slice's registers, without the slice's own driving cell"
+}
+puts $pins_file "end $pin_count $group_count"
+close $pins_file
 say ""
 finish
