@@ -13,6 +13,7 @@ help:
 -include verif/murphi/model.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
+-include flow/checks/model_check.mk
 -include eco/physical.mk
 -include eco/top.mk
 -include flow/handoff.mk
