@@ -205,8 +205,33 @@ SPEF            extracted parasitics at SS, TT and FF
 SDC             the constraints of ``func`` and of ``shift``, as each mode reads them
 ==============  ========================================================================================
 
-The Liberty views of the slice are written from constraints without driving cells on the ports, so the driver is
-not counted into every arc, and one corner is loaded at a time, so the fast view does not take the slow
-clock-to-output. The top's timing views are written the same way but from the top's constraints, which keep their
-driving cells, so each of its input arcs includes a ``BUFx2`` driver. The SRAM views are typical only, so every
-timing view is an estimate.
+Each Liberty view is characterized in sta from the level's final database with its extracted parasitics, one corner
+a session, at every point of a grid, and written as tables:
+
+==========================  ===================================================================================
+Arc                         Table axes
+==========================  ===================================================================================
+setup and hold of an input  clock slew at the clock pin (10, 30, 60, 120 ps) by data slew (5, 20, 40, 80, 160,
+                            320 ps), data rising and falling
+clock to output             clock slew by output load (1, 4, 10, 25, 60 fF), delay and output transition
+input to output             data slew by output load, where a path crosses the level without a register
+==========================  ===================================================================================
+
+The views hold at the pins under these rules:
+
+- The level's own derates (5% early and late on cells and nets, 10% on the typical-only SRAMs) are applied inside
+  every arc, checks included. The chip must give the engine's instances a derate of 1.0, as ``dce_top`` does for its
+  slices, and must not derate cell checks.
+- The SS and TT views carry late clock-to-output figures, for setup, and the FF view early ones, for hold. Setup and
+  hold checks are those of each corner's own analysis.
+- One view serves both modes: each arc is the worse of ``func`` and ``shift``.
+- No driving cell is folded into any arc. Input pins and the clock pin carry ``max_transition`` 320 ps, the upper
+  end of the tables, which the chip's constraints must hold at every input.
+- An asynchronous reset input under a ``set_max_delay -ignore_clock_latency`` bound inside the level is written as
+  its delay to the synchronizer plus the flop's setup, without clock latency. The chip sets its own bound on it.
+- Output pins keep the pin capacitance that OpenSTA's timing model gives them (0.25 to 0.40 fF on the slice), which
+  the clock-to-output tables already include, so clock-to-output is up to 1.1 ps pessimistic.
+
+``make model-check`` times each view in a one-instance wrapper against the level's own netlist and parasitics at
+input slews from 5 to 320 ps, two clock slews and three loads. Every view rests on the SRAMs' typical-only views, so
+its figures are estimates.

@@ -466,11 +466,14 @@ slice 2         314       318       184       425       192       142
 slice 3         366       521       438       326       437       422
 ==============  ========  ========  ========  ========  ========  ========
 
-Every slice keeps every input and output budget, with +7.5 ps of setup left in flat timing. The slice's timing model
-states each input's setup as one figure taken with no input slew, so the top's own timing does not see the slice's
-input buffer slow down under the slew of a long wire. Before the top's threshold-voltage stage allowed for that,
+Every slice keeps every input and output budget, with +7.5 ps of setup left in flat timing. Run 24's slice views
+stated each input's setup as one figure taken with no input slew, so the top's own timing did not see the slice's
+input buffer slow down under the slew of a long wire: before the top's threshold-voltage stage allowed 50 ps for it,
 slice 3's partial sum inputs used 589 ps in run 24 (-23.2 ps flat, +21.8 ps in the top's own timing, at 154 ps of
-slew on ``psum_ready``), and 562 ps in run 23. The stage now aims for 50 ps more on paths into a slice's inputs.
+slew on ``psum_ready``), and 562 ps in run 23. The views are now tabled against input slew, clock slew and load, with
+the slice's own derates inside every arc (*Integration of guangxi-dce*, Hand-off views), and ``make flat-timing``
+compares the top's own timing with flat timing at every slice pin. The table above will give both figures for each
+slice from the first run of the top on those views.
 
 Run 17 had slice 3's inputs 40 to 155 ps over, because the top's tree was balanced to a fixed slice insertion of 312 ps where
 the routed slice reads 287.4 ps, and because its buses crossed the channel between slices 1 and 2 with three repeaters

@@ -118,6 +118,11 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 24     dce_slice   late change  +5.5        --         +2.9       --        0         --       --      `run24.rst`
 24     dce_slice   sign-off     +5.5        0.0        +2.9       0         0         45,717   6,060   `run24.rst` (s)
 24     dce_top     sign-off     +12.1       0.0        +7.7       0         0         32,623   5,111   `run24.rst` (t)
+25     dce_slice   detail rte   -93.9       --         -0.3       0         0         --       --      `run25.rst` (u)
+25     dce_slice   ECO round 1  -4.4        --         -3.5       --        0         --       --      `run25.rst`
+25     dce_slice   ECO round 2  -0.6        --         +8.9       --        0         --       --      `run25.rst`
+25     dce_slice   ECO round 3  -14.2       --         -6.7       --        0         --       --      `run25.rst`
+25     dce_slice   Vt stage     +5.8        --         +8.9       --        --        --       --      `run25.rst` (v)
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -162,6 +167,11 @@ registers, and the 299 violations stand over weight copies 1 and 3 (91 shorts).
 (s) the late change's ECO slice on run 24's frozen slice, ``SIGNOFF PASS`` (29 passed).
 
 (t) the top on the ECO slice, ``SIGNOFF OPEN``, 28 passed, open only the mutants; flat timing +5.5 ps and +1.3 ps.
+
+(u) release 1.1 (bc14593) from an empty folder, run for its stage times beside development work; every slice stage
+repeated run 24's figures, and the session ended before the top's flow.
+
+(v) the threshold-voltage stage on round 2's database, which the slice's stage now reads.
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

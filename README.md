@@ -35,6 +35,25 @@ arbiter) survives because it moves only the timing of port events, within what t
 bench`'s deal monitor, which catches it, looks inside the design (*Mutant survivors*). Because an open item remains,
 `signoff run --release` was not run, and `make signoff` ends with status 1 on the two `SIGNOFF OPEN` verdicts.
 
+## Work toward release 1.2
+
+Release 1.2 is to be release 1.1's design with timing views that hold at the pins, built in one run of `make
+signoff` from an empty folder within a working day. Landed so far, none of it yet in a full run:
+
+- each level's Liberty is characterized in sta on a grid of clock slew, data slew and load, with the level's own
+  derates inside every arc (*Integration of guangxi-dce*, Hand-off views); on run 25's routed slice, `psum_ready`'s
+  setup at 154 ps of slew reads 81.5 ps where release 1.1's view read 40.9 ps, equal to the slice netlist's own timing
+  within 0.02 ps. The top's threshold-voltage stage no longer aims 50 ps above its target into a slice's inputs;
+- `make model-check` times each view against its level's netlist and parasitics, and `make flat-timing` compares the
+  top's own timing with flat timing at every slice pin;
+- the top is placed, given its clock tree and routed on the slice's early views while the slice is routed, the
+  slice's threshold-voltage stage reads its second ECO round (run 25: +5.8 ps and +8.9 ps of hold, where three rounds
+  gave +5.5 ps and +3.3 ps), and the own checks run beside the sign-off runs;
+- `scripts/timed_make.sh` and `scripts/stage_times.py` give a run's time by stage; run 25's table is in
+  `runs/run25.rst`.
+
+The figures above this section remain release 1.1's until the release run is made.
+
 ## Release 1.1
 
 Release 1.1 (tag `v1.1`) is release 1.0's design rebuilt from an empty build folder, with the figures of run 24
@@ -117,13 +136,15 @@ records give each stage.
 | `make slice-place`, `make slice-views` | the slice's flow through placement, and its LEF and Liberty views (from the final database, or from the placed one with `VIEW_STAGE=4_place`) |
 | `make top-place` | the top's flow through placement, on the slice's views |
 | `make slice-final`, `make top-final` | each level through clock tree, global and detailed routing and a timing ECO on the extracted routed database to its final database and GDS (`*-cts`, `*-grt`, `*-route`, `*-timing-eco` stop earlier) |
-| `make -j2 signoff` | both levels from the sources to GDS, the slice's views from its final database, then the late change's ECO on the frozen slice and the top on the ECO slice, the whole `signoff run` of each of the four configurations (each slice's before its top's, the slice's runs beside the top's flow), then the project's own checks below; hours, outside CI |
+| `make -j4 signoff` | both levels from the sources to GDS (the top on the slice's early views until its ECO rounds), the slice's views from its final database, then the late change's ECO on the frozen slice and the top on the ECO slice, the whole `signoff run` of each of the four configurations (each slice's before its top's), and the project's own checks below, each as soon as its inputs exist; hours, outside CI |
+| `scripts/timed_make.sh ARGS`, `python3 scripts/stage_times.py build/times` | make with its output time-stamped and the flow's processes sampled, and the table of wall time, processor time and threads by stage |
+| `make model-check` | each level's Liberty view, at every corner and in both modes, timed in a one-instance wrapper against the level's netlist and parasitics (`model-check-fault` shows it failing on release 1.1's scalar view) |
 | `make eco-src`, `make eco-bench` | the late change: copies the RTL, model, bench and cases into `build/eco/src`, applies the patches in `eco/`, and runs the bench on the copy |
 | `make slice-eco`, `make top-eco` | the ECO script on the frozen slice's final database (database, GDS, `*-views` for its views), and the top on the ECO slice |
 | `make handoff` | the views for chip integration, frozen and ECO, in `build/handoff` (see *Integration of guangxi-dce*) |
 | `make pictures` | the layout pictures in runs/ |
 | `make scan-shift`, `make reset-x` | the scan shift simulation through every chain and the four-state reset simulation in Icarus, at both levels (`*-fault` shows each failing on a broken netlist) |
-| `make flat-timing`, `make flat-timing-eco`, `make targets` | flat timing of the top with its four slices in sta from the sign-off runs' netlists and parasitics (frozen, and ECO), and the targets that sign-off does not measure (SLVT share, IR shares and their flat sum, floorplan) (`*-fault` as above) |
+| `make flat-timing`, `make flat-timing-eco`, `make targets` | flat timing of the top with its four slices in sta from the sign-off runs' netlists and parasitics (frozen, and ECO), compared at every slice pin with the top's own timing on the slices' views, and the targets that sign-off does not measure (SLVT share, IR shares and their flat sum, floorplan) (`*-fault` and `boundary-timing-fault` as above) |
 | `make cases` | regenerates the bench's case files from the reference model |
 
 Tools: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, the ASAP7 platform of OpenROAD-flow-scripts under
@@ -150,15 +171,15 @@ Each miss is a row of `signoff/pending` with its figure.
   property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
 - Cell counts are 1.6 to 2.3 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- The slice's timing model states each input's setup as one figure at no input slew, so the top's own timing is
+- Release 1.1's slice views state each input's setup as one figure at no input slew, so its top's own timing is
   optimistic where a long wire reaches a slice pin with a slow edge (45 ps at `u_slice3/psum_ready` in run 24, at
-  154 ps of slew). The top's threshold-voltage stage aims for 50 ps more on those paths, and flat timing checks the
-  result, but the model itself is not corrected: a model with its setup tabled against the input slew would change the
-  slice's views and make the top be built again from its synthesis.
-- `make signoff` from an empty build folder takes longer than one working session: the slice about 3 h from sources to
-  its views (three ECO rounds that each route every net again take two thirds of it), the top about 2 h 30 min more,
-  and the sign-off runs and own checks about 1 h 45 min. Run 24 was made in parts over two sessions, each part
-  keeping the stages that make found up to date by content (`runs/run24.rst`).
+  154 ps of slew). The tabled views that replace them have been checked on run 25's routed slice, but no top has yet
+  been built on them: the release run rebuilds the top from its synthesis, and the specification's budgets table
+  then gives the top's own and the flat figure for each slice.
+- `make signoff` from an empty build folder took 3 h 24 min for the slice alone in run 25 at release 1.1, two thirds
+  of it in three ECO rounds that each route every net again (keeping the unchanged nets' wires saved no time and left
+  worse timing, `runs/run25.rst`). The new flow drops one slice round and runs the top beside the slice, but has not
+  yet been timed in a whole run.
 - Release 1.0's databases (runs 22 and 23) were built with the earlier clock-tree stage, so they cannot be rebuilt
   byte for byte from committed files. Release 1.1's slice was built twice from an empty folder with the same
   database at every stage; the top's clock-tree stage was repeated with the same database, but its whole flow was
