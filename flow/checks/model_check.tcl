@@ -748,7 +748,7 @@ foreach port [lsort [concat $flat_inputs $flat_outputs]] {
 }
 
 # MODEL SIDE
-# The helper that the SDC sources keeps the flat design's pin handles, which
+# The script that the SDC sources keeps the flat design's pin handles, which
 # the link below frees and may hand out again, so its list is cleared.
 set message [captured {
   read_verilog $wrapper
