@@ -21,8 +21,8 @@ sdc = ["constraints/dce_top.sdc"]
 # In the functional mode the chain ports carry no data, and both resets are
 # asynchronous with a set_max_delay. They get these figures, so that every
 # endpoint has a clock. The chain ports take 200 ps there, since the shift
-# mode times them at the tester's figures. The ring reset also
-# gates ring_out_valid, and takes the ring inputs' budget for it.
+# mode times them at the tester's figures. Each reset takes zero delay on
+# its own clock, as the SDC gives it.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]

@@ -2,6 +2,7 @@ include = ["signoff/dce_top.limits.toml", "flow/dce_top/power_sources.toml"]
 design = "build/eco/src/designs/dce_top.json"
 # Large design: every tool gets three times its default time-out.
 patience = 3
+timing.depth_derates = "the slice's Liberty carries the slice's own derates (5%, 10% on its memories) inside every arc, checks included, so its instances take 1.0"
 
 [files]
 synth = "build/dce_top_eco/1_synth.v"
@@ -27,8 +28,8 @@ sdc = ["constraints/dce_top.sdc"]
 # In the functional mode the chain ports carry no data, and both resets are
 # asynchronous with a set_max_delay. They get these figures, so that every
 # endpoint has a clock. The chain ports take 200 ps there, since the shift
-# mode times them at the tester's figures. The ring reset also
-# gates ring_out_valid, and takes the ring inputs' budget for it.
+# mode times them at the tester's figures. Each reset takes zero delay on
+# its own clock, as the SDC gives it.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]

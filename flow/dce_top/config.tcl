@@ -3,10 +3,10 @@ set top dce_top
 set macro_masters {fakeram_256x128 fakeram7_256x34 dce_slice}
 set slice_master dce_slice
 
-# RVT gives the flops, clock gates and clock buffers, as in the slice, so that
-# clock insertion matches across the boundary, and the port drivers of the
-# constraints are RVT buffers. ABC maps logic onto all three flavours by delay,
-# and the SLVT share is counted after placement against the 32% cell limit.
+# RVT gives the flops, clock gates and clock buffers (the slice's are LVT),
+# and the port drivers of the constraints are RVT buffers. ABC maps logic
+# onto all three flavours by delay, and the SLVT share is counted after
+# placement against the 32% cell limit.
 set vt_list {R L SL}
 set abc_delay_ps 720                ;# period less clock-to-Q, setup, uncertainty and derate
 set abc_load_ff 3.9                 ;# four BUFx2 inputs

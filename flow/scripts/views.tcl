@@ -88,17 +88,21 @@ proc ::set_load {args} {
 
 # PARASITICS
 # A routed level is extracted with the kit's rules. A placed one, used by the
-# top before the slice is routed, has wire estimates. Either is loaded for each
-# mode, because clearing a mode's constraints clears them too, and again after
-# every change of the output loads: a parasitic network is reduced with the
-# port loads of its first delay calculation and keeps them, so that a smaller
-# load set later would not be seen.
+# top before the slice is routed, has wire estimates, with the clock wire of
+# M5 with which the clock-tree stage builds and judges the tree (the
+# platform's clock wire estimate is M3's resistance), so that the insertion
+# and clock arcs that the top builds to are those of the routed tree. Either
+# is loaded for each mode, because clearing a mode's constraints clears them
+# too, and again after every change of the output loads: a parasitic network
+# is reduced with the port loads of its first delay calculation and keeps
+# them, so that a smaller load set later would not be seen.
 if {$stage eq "7_final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $view_dir/${top}_$corner.spef
 } else {
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 }
 
