@@ -43,11 +43,39 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/power_sources.toml flow/
 top-power-sources: $(TOP_DIR)/power_sources.toml
 	cp $< flow/dce_top/power_sources.toml
 
+# CLOCK INSERTION
+# The top's tree delays each slice's clock feed by the insertion that the
+# views it was built on state. Its ECO rounds read the final views but do not
+# move the tree, so before them the early and the final insertion are
+# compared. Beyond the tree's 10 ps tolerance the slice feeds would need
+# rebalancing on the final views, which the flow does not do: it stops.
+TOP_INSERTION := $(TOP_DIR)/reports/slice_insertion.txt
+TOP_INSERTION_TOLERANCE := 10
+$(TOP_INSERTION): $(BUILD)/dce_slice/early/dce_slice_SS.lib $(BUILD)/dce_slice/dce_slice_SS.lib \
+    flow/checks/insertion_compare.py
+	mkdir -p $(@D)
+	python3 flow/checks/insertion_compare.py $(BUILD)/dce_slice/early/dce_slice_insertion.txt \
+	  $(BUILD)/dce_slice/dce_slice_insertion.txt $(TOP_INSERTION_TOLERANCE) $@.new
+	mv $@.new $@
+
+# The comparison must fail on the figures of a tree built to the platform's
+# M3 clock wire (289.7 ps) against a routed slice (247.8 ps), and on a
+# missing file.
+top-insertion-fault:
+	mkdir -p $(TOP_DIR)/checks
+	! python3 flow/checks/insertion_compare.py tests/cases/insertion/early_wire_m3.txt \
+	  tests/cases/insertion/final.txt $(TOP_INSERTION_TOLERANCE) $(TOP_DIR)/checks/insertion.txt
+	grep -q 'difference: +41.9 ps, tolerance 10 ps: FAIL' $(TOP_DIR)/checks/insertion.txt
+	! python3 flow/checks/insertion_compare.py tests/cases/insertion/early_wire_m3.txt \
+	  $(TOP_DIR)/checks/no_such_file.txt $(TOP_INSERTION_TOLERANCE) $(TOP_DIR)/checks/insertion.txt
+	@echo "insertion_compare fails on a 41.9 ps difference and on a missing file, as it must"
+
 BLOCKS_dce_top := dce_slice
 # The top keeps three ECO rounds: run 24's top was at -12.5 ps of hold after
-# its second.
+# its second. With the early views, the insertion comparison is among the
+# inputs of its first round.
 $(eval $(call backend_rules,dce_top,top,$(TOP_ENV),$(TOP_CONFIG) flow/scripts/platform.tcl $(TOP_SLICE_VIEWS),$(TOP_FINAL_ENV),\
-	$(TOP_SLICE_FINAL_VIEWS),6_eco3))
+	$(TOP_SLICE_FINAL_VIEWS) $(if $(filter early,$(TOP_BLOCK_VIEWS)),$(TOP_INSERTION)),6_eco3))
 
 top-place: $(TOP_DIR)/4_place.odb top-check-floorplan
 
@@ -67,4 +95,4 @@ top-check-floorplan-fault: $(TOP_DIR)/4_place.odb
 	grep -q '^FAIL pin_sides' $(TOP_DIR)/checks/broken.txt
 	@echo "check_floorplan fails on the broken copy, as it must"
 
-.PHONY: top-synth top-power-sources top-place top-check-floorplan top-check-floorplan-fault
+.PHONY: top-synth top-power-sources top-place top-check-floorplan top-check-floorplan-fault top-insertion-fault
