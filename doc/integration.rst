@@ -70,9 +70,9 @@ of that stall:
 
 After a core reset the layer in progress is lost, with its offsets. The next weight word starts a new layer without
 waiting, so the sequencer reloads the layer in full and software starts it again. A start that was on its way to the
-core when the reset began is dropped, and busy reads 0 within about 100 ns of the reset's end. After a ring reset
+core when the reset began is dropped, and busy reads 0 within 150 ns of the reset's end. After a ring reset
 alone, software rewrites the configuration registers. Busy then reads 1 until the core's next status snapshot arrives
-(about 50 ns), even with no layer running.
+(snapshots arrive every six ``ring_clk`` cycles), even with no layer running.
 
 AXI4 slave
 ----------
@@ -84,7 +84,8 @@ The engine is a read-only AXI4 master with no write channels. The slave that ser
 - Up to 64 reads outstanding, with 6-bit ids that all differ while in flight (slice in bits [5:4], miss queue entry in
   bits [3:0]).
 - Responses may return in any order and with any gap, each with the ``rid`` of its read. ``rlast`` is not read.
-- ``m_axi_rready`` comes from a register and can stay low for a few cycles while a slice's fill buffer is full.
+- ``m_axi_rready`` comes from a register and can stay low for any number of cycles while a slice's fill buffer is
+  full.
 - A non-zero ``rresp`` sets STATUS.resp_error for the layer, and the data is used as returned.
 
 Read demand depends on how well the layer's lines stay in the slices' caches. At stride 1 with small offsets it is

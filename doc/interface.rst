@@ -117,12 +117,13 @@ Offset word (``load_kind`` = 0)
 Layer boundaries follow from the word kinds alone. A weight word that is the first after a core reset or that follows an
 offset word starts a new layer's weights at address 0. That first word is not written until the layer
 loaded before it has been started and has sent its last partial sum word. Because ``load_ready`` comes from a register,
-the input buffer can take that word and the next one, and ``load_ready`` is then low until the hold ends. A layer can therefore be loaded in full
-before its start command arrives, and the next layer's weights never overwrite weights still in use. The sequencer
+the input buffer can take that word and the next one, and ``load_ready`` is then low until the hold ends. The third
+``clk`` edge after the one that takes the layer's last partial sum word can take the next load word. A layer can
+therefore be loaded in full before its start command arrives, and the next layer's weights never overwrite weights still in use. The sequencer
 must send exactly three offset words for each output pixel of the layer, and must start every layer that it loads.
 
-Offset words are held in a buffer of 340 words (113 pixels). ``load_ready`` is low while the buffer is
-full, whatever the kind of the next word. Space is returned a group of 32 output pixels (96 words) at a time, once every sample of that group has been issued to
+Offset words are held in a buffer of 340 words (113 pixels). The 340 words are counted at the port, the input
+registers included. ``load_ready`` is low while the buffer is full, whatever the kind of the next word. Space is returned a group of 32 output pixels (96 words) at a time, once every sample of that group has been issued to
 its slice, so the buffer holds the oldest running group and about two and a half groups beyond it. A layer's words,
 weights and offsets alike, may be sent before or after its start command.
 
@@ -142,8 +143,8 @@ AXI4 read master
 Each cache miss that does not merge with a line in flight becomes one read of one 16-byte line. The address of line
 (x, y, cg) is ``fm_base + y * row_stride + cg * cg_stride + 16 * x``, modulo 2^32. ``m_axi_arid`` is the slice number
 in bits [5:4] and the slice's miss queue entry in bits [3:0], so at most 64 reads are outstanding and all ids in flight
-differ. Responses may return in any order and with any gap. ``m_axi_rready`` can stay low for a few cycles while a slice's
-fill buffer is full. A non-zero ``m_axi_rresp`` sets STATUS.resp_error for the layer, and the data is used as returned.
+differ. Responses may return in any order and with any gap. ``m_axi_rready`` can stay low for any number of cycles while a
+slice's fill buffer is full. A non-zero ``m_axi_rresp`` sets STATUS.resp_error for the layer, and the data is used as returned.
 No other AXI4 channel exists, and ``m_axi_arvalid`` once high stays high with its address until accepted.
 
 Register ring
@@ -164,7 +165,8 @@ Byte    Content
 Operations are 0 (empty), 1 (write), 2 (read) and 3 (response). The output byte appears at the ``ring_clk`` edge that
 takes the input byte, one cycle per node. A write or read whose hop count is not zero is passed on
 with the count less one. A write with a hop count of zero writes the register and is passed on as a response (byte 0 = 0xC0) with its
-data unchanged. A read with a hop count of zero is passed on as a response (byte 0 = 0xC0) that carries the register's value. Empty
+data unchanged. A read with a hop count of zero is passed on as a response (byte 0 = 0xC0) that carries the register's value. The
+data bytes carry the register's value at the edge that takes the address byte. Empty
 packets and responses are passed on unchanged.
 
 Registers
@@ -194,9 +196,10 @@ other addresses return 0 and writes to them, or to read-only registers, change n
 A start takes a copy of the configuration registers at the write, and the core works from that copy, so the registers
 can be rewritten for the next layer while a layer runs. A start written while STATUS.busy reads 1 is ignored.
 
-Status reaches the ring as snapshots that the core sends continuously, one about every 50 ns. STATUS.busy reads 1 from
+Status reaches the ring as snapshots that the core sends continuously, one every six ``ring_clk`` cycles (60 ns). STATUS.busy reads 1 from
 the ring cycle after a start write until a snapshot taken after the core accepted that start shows the layer finished.
-PIXELS_DONE, HITS and MISSES therefore lag the core by up to one snapshot. HITS plus MISSES equals the number of corner
+STATUS, PIXELS_DONE, HITS and MISSES therefore lag the core: a value read is at most 100 ns older than the core's
+state at the ``ring_clk`` edge that takes the read's address byte. HITS plus MISSES equals the number of corner
 lookups, that is corners that are inside the map and carry a weight. A lookup that merges with a line in flight counts
 as a miss, and a lookup that matches a line whose fill has just been written counts as a hit.
 
@@ -204,24 +207,29 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted and released asynchronously. Each passes through its own two-stage
-synchronizer, so the logic behind it enters and leaves reset two cycles of its clock later. The core's units and
+synchronizer, so the logic behind it enters and leaves reset two cycles of its clock later. Each reset must last at
+least five cycles of its own clock, with that clock running. The core's units and
 slices take the synchronized reset through one more register each, so they enter and leave reset three cycles later.
 In test mode the synchronizers are bypassed, so the valid and ready outputs are low for the first two edges after
-``rst_n`` rises and the third edge can take a transfer. Payload outputs (data, addresses, ids and ``psum_last``) are
+``rst_n`` rises and the third edge can take a transfer, and the ring node's ``ring_out_valid`` is low from the first
+``ring_clk`` edge after ``ring_rst_n`` falls, and a byte is taken from the first edge after it rises. Payload outputs (data, addresses, ids and ``psum_last``) are
 undefined while their valid is low, in reset too.
 
 Core reset alone
   Aborts the running layer. All core state is cleared: the slices' caches and queues, the offset buffer, the load and
   output streams and the AXI master. The AXI slave, the load sequencer and the partial sum sink must be reset with it.
   ``m_axi_arvalid``, ``m_axi_rready``, ``psum_valid`` and ``load_ready`` are low while ``rst_n`` is low and at the first
-  four rising edges of ``clk`` after it rises, and the fifth edge can take a transfer. A reset must last at least five cycles of
-  each running clock. Weight copies and offset banks keep their contents, but the next weight word starts a new layer without waiting. The ring keeps its registers
-  and answers reads. Within about 100 ns of the core leaving reset STATUS.busy reads 0. A start whose request is in
-  flight when the core reset begins is dropped.
+  four rising edges of ``clk`` after it rises, and the fifth edge can take a transfer. Weight copies and offset banks
+  keep their contents, but the next weight word starts a new layer without waiting. The ring keeps its registers and
+  answers reads. No snapshot arrives while the core is in reset, so STATUS and the counters keep their values until the
+  first snapshot after it, and start_pending stays 1 after a start written meanwhile. PIXELS_DONE, HITS, MISSES and
+  STATUS.resp_error read 0 from the first snapshot after the reset, and within 150 ns of the core leaving reset
+  STATUS.busy reads 0. A start written while ``rst_n`` is low is dropped, as is one in flight when the reset begins,
+  and one written in the first two ``clk`` cycles after ``rst_n`` rises may be dropped.
 
 Ring reset alone
-  Clears the ring registers and the byte count. ``ring_out_valid`` is low from the second ``ring_clk`` edge after
-  ``ring_rst_n`` falls until the reset ends, and a byte is taken from the fourth edge after ``ring_rst_n`` rises. A running layer is not
+  Clears the ring registers and the byte count. ``ring_out_valid`` is low from the third ``ring_clk`` edge after
+  ``ring_rst_n`` falls, and a byte is taken from the third edge after ``ring_rst_n`` rises. A running layer is not
   disturbed, because the core works from its copy. STATUS.busy reads 1 from the reset until the first snapshot after it
   arrives, so software cannot start a second layer over a running one. A reset makes no start and no status event in the
   other domain. A start written in the ring cycle before the ring reset may still start its layer, with the
@@ -344,8 +352,9 @@ Victim choice
   victim plus one, a hit leaves it unchanged, and an invalidation sets it to 0. A sample pins the ways it reads from
   its lookup until it leaves the reorder buffer in order, which can include waiting behind its pixel's last sample for
   the partial sum buffer. A line stays in its way until that way is chosen as a victim or the
-  cache is invalidated, so in a layer where no set of a bank receives more than four lines, a slice reads each line
-  once. Lookups start at most one in four cycles, and the clear
+  cache is invalidated, so in a layer where no set of a bank receives more than four lines (bank ``{y[0], x[0]}``, set
+  ``{y[3:1], x[3:1]} ^ {y[6:4], x[6:4]} ^ {cg[0], cg[1], cg[2], 3'b000}``; the frozen design has no cg term), a slice
+  reads each line once. Lookups start at most one in four cycles, and the clear
   is written before the next lookup reads its tag word, so no lookup hits a way that has just been chosen as a victim. If every way of the set is pinned, the
   lookup waits. Only older samples hold pins, so this cannot deadlock.
 

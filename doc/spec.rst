@@ -116,12 +116,16 @@ What a reset of one domain alone does is given in *Interface of guangxi-dce*, se
   send a start twice.
 - While the receiving domain is in reset, its edge detector follows its synchronizer, so a request that is high when
   the reset ends makes no event. This drops a start that is in flight when the core reset begins.
-- The core sends status snapshots without pause from the end of its reset. A round trip is two synchronizer delays on
-  each side (about 20 ns on ``ring_clk`` and 2 ns on ``clk`` for each edge), so a snapshot arrives about every 50 ns.
-  Each snapshot carries busy, resp_error, the three counters and a mark of the last start that the core accepted, so
-  the ring can tell which snapshots were taken after its start.
-- After a ring reset alone, the ring reports busy until the first snapshot arrives. After a core reset alone, the next
-  snapshots report the core idle, so busy falls within about 100 ns.
+- The core sends status snapshots without pause from 48 ``clk`` cycles after its reset, by which time the ring has
+  acknowledged any request that the reset cut short. A round trip is two synchronizer delays on each side, and those
+  on the ``clk`` side end within the ring's cycles, so a snapshot arrives every six ``ring_clk`` cycles (60 ns) in
+  steady state. Its data is taken as its request rises, so a value read is at most 100 ns older than the core's state
+  at the ``ring_clk`` edge that takes the read's address byte. Each snapshot carries busy, resp_error, the three
+  counters and a mark of the last start that the core accepted, so the ring can tell which snapshots were taken after
+  its start.
+- After a ring reset alone, the ring reports busy until the first snapshot arrives. After a core reset alone, the first
+  snapshot arrives 72 to 79 ns after the reset ends and still reports busy while a start's request is high, since it is
+  what acknowledges the request; the next reports the core idle, so busy falls within 150 ns.
 
 Top units
 ---------
