@@ -244,12 +244,13 @@ $(2)-early-views: $(BUILD)/$(1)/early/$(1).lef $(BUILD)/$(1)/early/$(1)_SS.lib $
 .PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-views $(2)-early-views
 endef
 
-# The slice's threshold-voltage stage reads the second ECO round. Its third
-# round undid the second in run 25 (-0.6 ps setup and +8.9 ps hold after the
-# second, -14.2 ps and -6.7 ps after the third, as in run 24), and the stage
-# on the second round's database gives +5.8 ps and +8.9 ps, where one round
-# with margins left hold at -2.2 ps after it.
-$(eval $(call level_rules,dce_slice,slice,6_eco2))
+# The slice keeps three ECO rounds. Its second round's timing is better than
+# its third's (run 26: -0.6 ps and +8.9 ps of hold, against -14.2 ps and
+# -6.7 ps in runs 24 and 25), but its detailed route ended with three
+# violations (a short to VSS on M4 and two M3 spacings) and 17 pins over the
+# 320 ps slew limit that no faster flavour mends, so sign-off failed on it;
+# the third round's repair and route leave it clean.
+$(eval $(call level_rules,dce_slice,slice,6_eco3))
 
 # The top's outline follows from the slice abstract, so it has its own
 # floorplan rule and reads the slice's views built above.
