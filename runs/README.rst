@@ -120,9 +120,25 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 24     dce_top     sign-off     +12.1       0.0        +7.7       0         0         32,623   5,111   `run24.rst` (t)
 25     dce_slice   detail rte   -93.9       --         -0.3       0         0         --       --      `run25.rst` (u)
 25     dce_slice   ECO round 1  -4.4        --         -3.5       --        0         --       --      `run25.rst`
-25     dce_slice   ECO round 2  -0.6        --         +8.9       --        0         --       --      `run25.rst`
+25     dce_slice   ECO round 2  -0.6        --         +8.9       --        3 (w)     --       --      `run25.rst`
 25     dce_slice   ECO round 3  -14.2       --         -6.7       --        0         --       --      `run25.rst`
 25     dce_slice   Vt stage     +5.8        --         +8.9       --        --        --       --      `run25.rst` (v)
+26     dce_slice   placement    -1.55       -0.002     not run    not run   not run   41,204   --      `run26.rst` (x)
+26     dce_slice   clock tree   -6.9        -0.013     +6.7       not run   not run   --       --      `run26.rst`
+26     dce_slice   global rte   -76.7       -8.29      +2.7       0         not run   --       --      `run26.rst`
+26     dce_slice   detail rte   -93.9       --         -0.3       0         0         --       --      `run26.rst`
+26     dce_slice   ECO round 1  -4.4        --         -3.5       --        0         --       --      `run26.rst`
+26     dce_slice   ECO round 2  -0.6        --         +8.9       --        3         --       --      `run26.rst`
+26     dce_slice   Vt stage     +5.8        --         +8.9       --        --        --       --      `run26.rst` (v)
+26     dce_slice   sign-off     +5.8        0.0        +8.9       0         3         --       --      `run26.rst` (y)
+26     dce_slice   ECO round 3  -14.2       --         -6.7       --        0         --       --      `run26.rst`
+26     dce_slice   Vt stage     +5.5        --         +3.3       --        --        --       --      `run26.rst`
+26     dce_slice   sign-off     +5.5        0.0        +3.3       0         0         --       6,059   `run26.rst` (ab)
+26     dce_top     placement    -32.6       -0.41      not run    not run   not run   29,462   --      `run26.rst` (z)
+26     dce_top     clock tree   +1.7        0.0        +1.3       not run   not run   --       --      `run26.rst`
+26     dce_top     global rte   -21.9       -0.05      +3.2       0         not run   --       --      `run26.rst`
+26     dce_top     detail rte   -89.3       --         -14.5      0         0         --       --      `run26.rst` (aa)
+26     dce_top     ECO round 1  -22.0       --         -17.0      --        0         --       --      `run26.rst`
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -171,7 +187,21 @@ registers, and the 299 violations stand over weight copies 1 and 3 (91 shorts).
 (u) release 1.1 (bc14593) from an empty folder, run for its stage times beside development work; every slice stage
 repeated run 24's figures, and the session ended before the top's flow.
 
-(v) the threshold-voltage stage on round 2's database, which the slice's stage now reads.
+(v) the threshold-voltage stage on round 2's database.
+
+(w) the router's own count, read in run 26, whose same round gave the same figures; run 25's table had 0.
+
+(x) run 26, from an empty build folder; the slice's and the top's stages up to the top's detailed route are part 1's
+(24674a9), the rest part 2's (c6b63ee), with the slice's threshold-voltage stage on its third round again.
+
+(y) ``SIGNOFF FAIL`` (26 passed): the second round's short to VSS and two spacing violations, and 17 pins over the
+slew limit (352.7 ps).
+
+(z) on the slice's early views, with the M5 clock wire (insertion 255.3 ps; the routed slice's 247.2 ps).
+
+(aa) the top's own timing on the slice's final views, read at the start of its first ECO round.
+
+(ab) ``SIGNOFF PASS`` (29 passed), on the third round as in run 24.
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

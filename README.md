@@ -38,7 +38,7 @@ bench`'s deal monitor, which catches it, looks inside the design (*Mutant surviv
 ## Work toward release 1.2
 
 Release 1.2 is to be release 1.1's design with timing views that hold at the pins, built in one run of `make
-signoff` from an empty folder within a working day. Landed so far, none of it yet in a full run:
+signoff` from an empty folder within a working day. Landed so far, none of it yet in a whole run:
 
 - each level's Liberty is characterized in sta on a grid of clock slew, data slew and load, with the level's own
   derates inside every arc (*Integration of guangxi-dce*, Hand-off views); on run 25's routed slice, `psum_ready`'s
@@ -46,11 +46,20 @@ signoff` from an empty folder within a working day. Landed so far, none of it ye
   within 0.02 ps. The top's threshold-voltage stage no longer aims 50 ps above its target into a slice's inputs;
 - `make model-check` times each view against its level's netlist and parasitics, and `make flat-timing` compares the
   top's own timing with flat timing at every slice pin;
-- the top is placed, given its clock tree and routed on the slice's early views while the slice is routed, the
-  slice's threshold-voltage stage reads its second ECO round (run 25: +5.8 ps and +8.9 ps of hold, where three rounds
-  gave +5.5 ps and +3.3 ps), and the own checks run beside the sign-off runs;
+- the top is placed, given its clock tree and routed on the slice's early views while the slice is routed, and the
+  own checks run beside the sign-off runs. The early views take the clock-tree stage's M5 clock wire, so the
+  insertion that the top's tree is built to is the routed slice's: in run 26, 255.3 ps early against 247.3 ps routed
+  (289.7 ps with the platform's M3 clock wire). Before its first ECO round the top compares the two and stops beyond
+  the tree's 10 ps tolerance (`runs/run26_insertion.txt`);
 - `scripts/timed_make.sh` and `scripts/stage_times.py` give a run's time by stage; run 25's table is in
-  `runs/run25.rst`.
+  `runs/run25.rst`, run 26's in `runs/run26.rst`.
+
+The slice keeps three ECO rounds: with its threshold-voltage stage on the second round, run 26's slice failed sign-off
+on the second round's three router violations and 17 slew misses (`runs/run26_slice_eco2_signoff.txt`).
+Run 26 (`runs/run26.rst`, from an empty build folder at 24674a9 and c6b63ee) rebuilt the slice, which gives
+`SIGNOFF PASS` with 29 checks passed (setup +5.5 ps, hold +3.3 ps, as run 24; `runs/run26_signoff_slice.txt`), and
+the top through its second ECO round, where the top's own path into the row multiply stood at -22.0 ps and a scan
+shift path at -17.0 ps of hold. The top's later stages, the other sign-off runs and the own checks were not run.
 
 The figures above this section remain release 1.1's until the release run is made.
 
@@ -130,7 +139,7 @@ records give each stage.
 
 | Command | What it does |
 |---|---|
-| `make test` (same as `make ci`) | the CI: `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice through placement with `signoff run --early`, the floorplan check and its fault test, and the top's synthesis with `signoff run --early` |
+| `make test` (same as `make ci`) | the CI: `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice through placement with `signoff run --early`, the floorplan check and its fault test, the top's synthesis with `signoff run --early`, and the fault test of the clock insertion comparison |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | the Murphi models of the slice's cache protocol (needs rumur, not run in CI) |
 | `make slice-place`, `make slice-views` | the slice's flow through placement, and its LEF and Liberty views (from the final database, or from the placed one with `VIEW_STAGE=4_place`) |
@@ -138,6 +147,7 @@ records give each stage.
 | `make slice-final`, `make top-final` | each level through clock tree, global and detailed routing and a timing ECO on the extracted routed database to its final database and GDS (`*-cts`, `*-grt`, `*-route`, `*-timing-eco` stop earlier) |
 | `make -j4 signoff` | both levels from the sources to GDS (the top on the slice's early views until its ECO rounds), the slice's views from its final database, then the late change's ECO on the frozen slice and the top on the ECO slice, the whole `signoff run` of each of the four configurations (each slice's before its top's), and the project's own checks below, each as soon as its inputs exist; hours, outside CI |
 | `scripts/timed_make.sh ARGS`, `python3 scripts/stage_times.py build/times` | make with its output time-stamped and the flow's processes sampled, and the table of wall time, processor time and threads by stage |
+| `make top-insertion-fault` | shows the comparison of the slice insertion that the top's tree was built to with the routed slice's, which the top's first ECO round needs, failing on a 41.9 ps difference and on a missing file |
 | `make model-check` | each level's Liberty view, at every corner and in both modes, timed in a one-instance wrapper against the level's netlist and parasitics (`model-check-fault` shows it failing on release 1.1's scalar view) |
 | `make eco-src`, `make eco-bench` | the late change: copies the RTL, model, bench and cases into `build/eco/src`, applies the patches in `eco/`, and runs the bench on the copy |
 | `make slice-eco`, `make top-eco` | the ECO script on the frozen slice's final database (database, GDS, `*-views` for its views), and the top on the ECO slice |
@@ -173,13 +183,16 @@ Each miss is a row of `signoff/pending` with its figure.
   placement and the choice of COLUMNS*).
 - Release 1.1's slice views state each input's setup as one figure at no input slew, so its top's own timing is
   optimistic where a long wire reaches a slice pin with a slow edge (45 ps at `u_slice3/psum_ready` in run 24, at
-  154 ps of slew). The tabled views that replace them have been checked on run 25's routed slice, but no top has yet
-  been built on them: the release run rebuilds the top from its synthesis, and the specification's budgets table
-  then gives the top's own and the flat figure for each slice.
-- `make signoff` from an empty build folder took 3 h 24 min for the slice alone in run 25 at release 1.1, two thirds
-  of it in three ECO rounds that each route every net again (keeping the unchanged nets' wires saved no time and left
-  worse timing, `runs/run25.rst`). The new flow drops one slice round and runs the top beside the slice, but has not
-  yet been timed in a whole run.
+  154 ps of slew). The tabled views that replace them have been checked on run 25's routed slice. Run 26 built the
+  top on them through its first ECO round (-22.0 ps of setup, -17.0 ps of hold after it); no top on them has been finished and signed off, so flat timing at the slice pins
+  and the specification's budgets table with the top's own and the flat figure are still to come.
+- `make signoff` from an empty build folder does not yet fit a working day. In run 26 the slice took 2 h 38 min to
+  its second ECO round and needs a third (about 45 min); the top's three ECO rounds can start only on the slice's
+  final views, and the late change's slice ECO, the top's ECO route and the slice's sign-off run together overflowed
+  the 48 GB of memory, which stopped the top's first ECO route (`runs/run26.rst`). The run needs an order of its
+  stages that keeps their memory within the machine's, and a shorter ECO round.
+- The top's clock tree delays each slice's feed in steps of about 30 ps, so a feed can reach its pin up to one step
+  after its target: slice 1's by 22.0 ps in run 26. The top's own timing on the final views sees the skew.
 - Release 1.0's databases (runs 22 and 23) were built with the earlier clock-tree stage, so they cannot be rebuilt
   byte for byte from committed files. Release 1.1's slice was built twice from an empty folder with the same
   database at every stage; the top's clock-tree stage was repeated with the same database, but its whole flow was
