@@ -168,7 +168,35 @@ if {($eco_repair && ($setup_before < 0 || $hold_before < 0 || $slew_before > 0))
       lappend locked $inst
     }
   }
-  detailed_placement
+  # A resized or added cell can find no room among the locked ones: in run
+  # 26's top, second round, a buffer sized up where no site was free within
+  # reach (DPL-0036). The unchanged cells within 10 um of a changed cell are
+  # then unlocked and the legalisation is run again; those that move get new
+  # guides below, as every moved cell does.
+  if {[catch {detailed_placement} message]} {
+    puts "eco: legalisation with the unchanged cells locked failed: $message"
+    set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach inst $changed {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set unlocked 0
+    foreach inst $locked {
+      set box [$inst getBBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          $inst setPlacementStatus PLACED
+          incr unlocked
+          break
+        }
+      }
+    }
+    puts "eco: $unlocked unchanged cells near the changed ones unlocked"
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
