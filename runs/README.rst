@@ -139,6 +139,7 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 26     dce_top     global rte   -21.9       -0.05      +3.2       0         not run   --       --      `run26.rst`
 26     dce_top     detail rte   -89.3       --         -14.5      0         0         --       --      `run26.rst` (aa)
 26     dce_top     ECO round 1  -22.0       --         -17.0      --        0         --       --      `run26.rst`
+26     dce_top     ECO round 2  -24.2       --         +7.1       --        0         --       --      `run26.rst` (ac)
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -202,6 +203,8 @@ slew limit (352.7 ps).
 (aa) the top's own timing on the slice's final views, read at the start of its first ECO round.
 
 (ab) ``SIGNOFF PASS`` (29 passed), on the third round as in run 24.
+
+(ac) run by hand with make's command after the round's legalisation was mended (fad4315).
 
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own

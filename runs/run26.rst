@@ -91,7 +91,14 @@ then started from -26.8 ps and left -21.3 ps. After its route the second round r
 - hold: 22 endpoints, worst ``u_generator.kept_entry[3][8]_reg/SI``, a scan shift path inside the top, which each
   round's hold repair mends and its new route moves again.
 
-The record was written during the top's second ECO round.
+The second round then stopped in its legalisation (DPL-0036): one repeater, ``wire17388``, sized up by the setup
+repair, found no free site among the unchanged cells, which the round locks so that only changed cells move. The
+round now unlocks the unchanged cells within 10 um of the changed ones when that happens and legalises again (commit
+fad4315). The round was run again by hand with make's command for it, since the changed ``eco.tcl`` is an input of
+the slice's rounds too and make would have rerun them: the legalisation then placed every cell, after unlocking
+16,165 cells, and 133 cells were added, resized or moved, with 172 nets given new guides. Its route ended with 0 violations,
+and the round left -24.2 ps of setup (the same path) and +7.1 ps of hold. The record was written then; the third
+round, threshold-voltage and final stages did not run.
 
 Stage times
 -----------
@@ -172,7 +179,7 @@ Processor time 11.1 core hours, 7.5 cores on average over the run.
 Not done in this run
 --------------------
 
-- The top's second and third ECO rounds, threshold-voltage and final stages, the top's views, the late change's slice
+- The top's third ECO round, threshold-voltage and final stages, the top's views, the late change's slice
   ECO and the top on it, the sign-off runs of ``dce_top``, ``dce_slice_eco`` and ``dce_top_eco``, and the own checks
   (``make model-check``, ``make flat-timing`` at every slice pin, ``make targets`` and the rest). Part 2 left them
   out, so that two detailed routes and a sign-off run would not share the memory again, and the session ended before

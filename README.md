@@ -58,8 +58,9 @@ The slice keeps three ECO rounds: with its threshold-voltage stage on the second
 on the second round's three router violations and 17 slew misses (`runs/run26_slice_eco2_signoff.txt`).
 Run 26 (`runs/run26.rst`, from an empty build folder at 24674a9 and c6b63ee) rebuilt the slice, which gives
 `SIGNOFF PASS` with 29 checks passed (setup +5.5 ps, hold +3.3 ps, as run 24; `runs/run26_signoff_slice.txt`), and
-the top through its second ECO round, where the top's own path into the row multiply stood at -22.0 ps and a scan
-shift path at -17.0 ps of hold. The top's later stages, the other sign-off runs and the own checks were not run.
+the top through its second ECO round: -24.2 ps of setup on the top's own path into the row multiply, which the
+rounds' repair finds no move for, and +7.1 ps of hold. The top's later stages, the other sign-off runs and the own
+checks were not run.
 
 The figures above this section remain release 1.1's until the release run is made.
 
@@ -184,7 +185,7 @@ Each miss is a row of `signoff/pending` with its figure.
 - Release 1.1's slice views state each input's setup as one figure at no input slew, so its top's own timing is
   optimistic where a long wire reaches a slice pin with a slow edge (45 ps at `u_slice3/psum_ready` in run 24, at
   154 ps of slew). The tabled views that replace them have been checked on run 25's routed slice. Run 26 built the
-  top on them through its first ECO round (-22.0 ps of setup, -17.0 ps of hold after it); no top on them has been finished and signed off, so flat timing at the slice pins
+  top on them through its second ECO round (-24.2 ps of setup, +7.1 ps of hold after it); no top on them has been finished and signed off, so flat timing at the slice pins
   and the specification's budgets table with the top's own and the flat figure are still to come.
 - `make signoff` from an empty build folder does not yet fit a working day. In run 26 the slice took 2 h 38 min to
   its second ECO round and needs a third (about 45 min); the top's three ECO rounds can start only on the slice's
