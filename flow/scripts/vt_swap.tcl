@@ -38,6 +38,12 @@ foreach spef_corner $corners {
     read_spef $build/$vt_input.spef
   }
 }
+# The SDC is read again with the parasitics in, as sign-off reads it, so
+# that each port delay's reference pin is the register nearest the mean
+# clock arrival of the extracted tree. With the pin chosen before the
+# parasitics were read, run 26's top read -7.6 ps of hold at its inputs where
+# sign-off read +1.3 ps, and that figure set the hold floor of the swaps below.
+read_level_sdc
 
 set setup_before [worst max]
 hold_view 1
@@ -168,19 +174,30 @@ proc register_hold_slack {cell} {
   return $slack
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_target]
+# The paths are found again after each pass, since a swap can leave another
+# start point the worst path to the same endpoint: run 26's top swapped
+# u_axi.select_y[5]_reg on its one pass and left u_axi.select_y[6]_reg, and
+# with it -4.5 ps at u_axi.product_high[21]_reg.
 set registers_swapped 0
-foreach item [path_cells $paths] {
-  lassign $item endpoint_name cell_names
-  foreach cell_name $cell_names {
-    set inst [sta::sta_to_db_inst [get_cells $cell_name]]
-    if {[setup_swap $inst $cell_name [faster_master $inst 1] $endpoint_name register_hold_slack]} {
-      incr registers_swapped
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_target]
+  set progress 0
+  foreach item [path_cells $paths] {
+    lassign $item endpoint_name cell_names
+    foreach cell_name $cell_names {
+      set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+      if {[setup_swap $inst $cell_name [faster_master $inst 1] $endpoint_name register_hold_slack]} {
+        incr progress
+      }
     }
   }
+  incr registers_swapped $progress
+  puts [format "vt swap registers round %d: %d paths under %.1f ps, %d registers swapped, worst setup %.1f ps" \
+    $round [llength $paths] $setup_target $progress [worst max]]
+  if {$progress == 0} {
+    break
+  }
 }
-puts [format "vt swap registers: %d paths under %.1f ps, %d registers swapped, worst setup %.1f ps" \
-  [llength $paths] $setup_target $registers_swapped [worst max]]
 log_step vt_swap_setup
 
 # HOLD
