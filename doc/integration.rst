@@ -21,13 +21,13 @@ Port            What to supply
 ==============  =========================================================================================
 
 The block's clock trees start at its ``clk`` and ``ring_clk`` pins. The mean arrival at the port registers, which
-the port budgets below count from, is as follows (run 24, extracted, on the SRAMs' typical-only views, so estimates):
+the port budgets below count from, is as follows (run 26, extracted, on the SRAMs' typical-only views, so estimates):
 
 ==============  ==========  ==========  ==========
 Clock           SS          TT          FF
 ==============  ==========  ==========  ==========
-``clk``         524.6 ps    384.2 ps    304.7 ps
-``ring_clk``    352.9 ps    271.9 ps    226.9 ps
+``clk``         568.0 ps    413.7 ps    326.0 ps
+``ring_clk``    358.2 ps    275.0 ps    228.5 ps
 ==============  ==========  ==========  ==========
 
 Inside the block each slice's clock pin is reached about 250 ps (the slice's own insertion at SS) ahead of the top's
@@ -163,7 +163,7 @@ whole L (2.6 um wide, each net every 7.2 um), and the chip's bumps land on them.
   ``flow/dce_top/bumps.tcl``. The bump map must match it.
 - Below the bumps the block's static drop is held to 3% of the supply a rail: 2.3% in the top's grid and 0.7% inside
   a slice. Drop ahead of the bumps is the chip's.
-- Measured on run 24's top and slice (sign-off's static analysis, ``make targets`` for the sum): the top's
+- Measured on run 26's top and slice (sign-off's static analysis, ``make targets`` for the sum): the top's
   grid drops 1.77% (VDD) and 1.47% (VSS), a slice 0.589% and 0.563%, and the worst sums of the two at a slice are
   2.36% and 2.04%. The block draws 360.9 mW at TT on the bench's workload. These rest on the estimates below.
 - Power and drop rest on the SRAMs' typical-only views and abstract power figures (4 mW a 256x128, 2 mW a 64x64,

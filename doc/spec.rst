@@ -455,36 +455,53 @@ Slice ports                 Slice's share of the cycle    Top's share, from the 
 every other port            40% (375 ps)                  60% (562 ps)
 ==========================  ============================  ================================================
 
-These are the budgets that the slice is closed to. Flat timing in run 24 (``make flat-timing`` on run 24's two
-sign-off runs' netlists and parasitics, at SS in the func mode) gives the top's share used at each slice's input port
-groups, in ps after the mean clock arrival at the slice's registers; the figures rest on the SRAMs' typical-only views
-and are estimates:
+These are the budgets that the slice is closed to. Flat timing in run 26 (``make flat-timing`` on run 26's two
+sign-off runs' netlists and parasitics, at SS in the func mode) gives the top's share used at each slice's port
+groups, in ps after the mean clock arrival at the slice's registers, beside the same share in the top's own timing on
+the slice's views; the figures rest on the SRAMs' typical-only views and are estimates:
 
-==============  ========  ========  ========  ========  ========  ========
-Slice inputs    req       wgt       miss      fill      psum      ctl
-==============  ========  ========  ========  ========  ========  ========
-budget          562       609       562       609       562       562
-slice 0         286       278       258       401       207       136
-slice 1         167       262       225       315       222       99
-slice 2         314       318       184       425       192       142
-slice 3         366       521       438       326       437       422
-==============  ========  ========  ========  ========  ========  ========
+==============  ======  ======  ======  ======  ======  ======  ======
+Slice inputs    Timing  req     wgt     miss    fill    psum    ctl
+==============  ======  ======  ======  ======  ======  ======  ======
+budget                  562     609     562     609     562     562
+slice 0         flat    318     313     279     442     294     160
+slice 0         own     318     313     279     442     293     160
+slice 1         flat    206     310     268     332     243     147
+slice 1         own     206     310     268     332     243     147
+slice 2         flat    336     307     211     438     215     141
+slice 2         own     335     307     211     438     215     141
+slice 3         flat    363     559     491     356     500     495
+slice 3         own     363     559     490     356     500     495
+==============  ======  ======  ======  ======  ======  ======  ======
 
-Every slice keeps every input and output budget, with +7.5 ps of setup left in flat timing. Run 24's slice views
-stated each input's setup as one figure taken with no input slew, so the top's own timing did not see the slice's
-input buffer slow down under the slew of a long wire: before the top's threshold-voltage stage allowed 50 ps for it,
-slice 3's partial sum inputs used 589 ps in run 24 (-23.2 ps flat, +21.8 ps in the top's own timing, at 154 ps of
-slew on ``psum_ready``), and 562 ps in run 23. The views are now tabled against input slew, clock slew and load, with
-the slice's own derates inside every arc (*Integration of guangxi-dce*, Hand-off views), and ``make flat-timing``
-compares the top's own timing with flat timing at every slice pin. The table above will give both figures for each
-slice from the first run of the top on those views.
+==============  ======  ======  ======  ======  ======  ======  ======
+Slice outputs   Timing  req     wgt     miss    fill    psum    ctl
+==============  ======  ======  ======  ======  ======  ======  ======
+budget                  562     562     562     562     562     562
+slice 0         flat    194     252     278     124     207     264
+slice 0         own     190     252     276     124     205     263
+slice 1         flat    168     257     279     222     196     140
+slice 1         own     168     257     279     221     195     140
+slice 2         flat    286     283     162     219     182     229
+slice 2         own     282     283     162     218     182     227
+slice 3         flat    220     435     416     313     521     488
+slice 3         own     221     435     414     312     518     487
+==============  ======  ======  ======  ======  ======  ======  ======
+
+Every slice keeps every input and output budget, with +7.5 ps of setup left in flat timing. The slice's views are
+tabled against input slew, clock slew and load, with the slice's own derates inside every arc (*Integration of
+guangxi-dce*, Hand-off views): release 1.1's views stated each input's setup as one figure taken with no input slew,
+and slice 3's partial sum inputs used 589 ps in run 24 (-23.2 ps flat, +21.8 ps in the top's own timing, at 154 ps of
+slew on ``psum_ready``). ``make flat-timing`` compares the top's own timing with flat timing at every slice pin: in
+run 26 their setup figures at SS agree within 5 ps at every input, and at 44 outputs the top's own timing reads up to 7.55 ps less slack
+than flat timing, on the safe side of the bar but beyond it, which stays an open item.
 
 Run 17 had slice 3's inputs 40 to 155 ps over, because the top's tree was balanced to a fixed slice insertion of 312 ps where
 the routed slice reads 287.4 ps, and because its buses crossed the channel between slices 1 and 2 with three repeaters
-and no register. The top's tree now follows the insertion that the slice's views state (247.8 ps in run 22),
-and the request and fill buses pass the slice 3 relays beside slice 3's pins (section "RTL freeze"): slice 3's requests
-use 366 ps and its fills 326 ps in run 24, against run 18's 676 and 609 ps, when the relays, meant for the channel's
-mouth, had been placed in the west column.
+and no register. The top's tree now follows the insertion that the slice's early views state (255.3 ps in run 26,
+against the routed slice's 247.2 ps), and the request and fill buses pass the slice 3 relays beside slice 3's pins
+(section "RTL freeze"): slice 3's requests use 363 ps and its fills 356 ps in run 26, against run 18's 676 and 609 ps,
+when the relays, meant for the channel's mouth, had been placed in the west column.
 
 Sizing by COLUMNS
 ~~~~~~~~~~~~~~~~~

@@ -140,6 +140,13 @@ Run    Level       Stage        WNS (ps)    TNS (ns)   Hold       Overflow  DRC 
 26     dce_top     detail rte   -89.3       --         -14.5      0         0         --       --      `run26.rst` (aa)
 26     dce_top     ECO round 1  -22.0       --         -17.0      --        0         --       --      `run26.rst`
 26     dce_top     ECO round 2  -24.2       --         +7.1       --        0         --       --      `run26.rst` (ac)
+26     dce_top     ECO round 3  -20.2       --         +7.0       --        0         --       --      `run26.rst` (ad)
+26     dce_top     Vt stage     -4.5        --         +1.3       --        --        --       --      `run26.rst` (ae)
+26     dce_top     Vt stage     +8.0        --         +2.2       --        --        --       --      `run26.rst` (af)
+26     dce_top     sign-off     +8.0        0.0        +2.2       0         0         32,692   5,144   `run26.rst` (ag)
+26     dce_slice   late change  +5.5        --         +2.9       --        0         --       --      `run26.rst`
+26     dce_slice   sign-off     +5.5        0.0        +2.9       0         0         45,717   6,060   `run26.rst` (ah)
+26     dce_top     sign-off     +8.0        0.0        +2.2       0         0         32,692   5,144   `run26.rst` (ai)
 =====  ==========  ===========  ==========  =========  =========  ========  ========  =======  ======  =============================
 
 (a) the router's own count when it ran out of memory, twice, with no database written.
@@ -206,10 +213,27 @@ slew limit (352.7 ps).
 
 (ac) run by hand with make's command after the round's legalisation was mended (fad4315).
 
+(ad) part 3 (f55c7d4). The round's first reading of hold, -7.5 ps, was taken before the SDC was read again with the
+parasitics in; its repair started from +7.08 ps (``run26.rst``, part 3).
+
+(ae) at f55c7d4, with one register pass; sign-off's slack check on its final database read -4.53 ps and +1.33 ps.
+
+(af) at 6592185, with register passes until one swaps nothing; the slice's stage at 6592185 wrote the same database.
+
+(ag) ``SIGNOFF OPEN``, 29 passed, open only the mutants (25 of 30); flat timing +7.5 ps at SS and +2.2 ps of hold at
+FF; ``make flat-timing`` fails on the top's own timing at SS, up to 7.55 ps under flat at slice outputs.
+
+(ah) the late change's ECO slice on run 26's frozen slice, ``SIGNOFF PASS`` (30 passed).
+
+(ai) the top on the ECO slice, ``SIGNOFF OPEN``, 29 passed, open only the mutants; flat timing +5.5 ps at SS and +2.2 ps
+of hold at FF; ``make flat-timing-eco`` fails on the same comparison as ``make flat-timing``.
+
 Run 1 used ``COLUMNS`` = 4, runs 2 and later ``COLUMNS`` = 2. Run 4 placed the top around a stand-in abstract of the
 slice (156 x 120 um, pins on its west edge) before the slice's own abstract existed; runs 5 and 7 use the slice's own
 abstract from runs 3 and 6. Runs 6 and 7 are the first with the fan-out bound of 32 and repeaters every 150 um.
 
-``dce_slice_route.png``, ``dce_top_route.png`` (M2 to M6) and ``dce_top_grid.png`` (M7 to M9) are run 24's final GDS. The slice's placement picture is run 12's (run 13's placement gives the same cell count, 41,204, and the same picture), the top's run 20's. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
+``dce_slice_route.png``, ``dce_top_route.png`` (M2 to M6) and ``dce_top_grid.png`` (M7 to M9) are run 26's final GDS;
+the slice's route picture is the same file as run 24's. The slice's placement picture is run 12's, and run 26's placement
+gives the same file; the top's is run 26's. ``dce_slice_place.png``: line macros in two facing pairs on the east side, tag macros
 above the channel mouths, standard-cell density in grey. ``dce_top_place.png``: the spine with its eight SRAMs on the
 west, the four slices, the notch in orange, and the channel repeaters to slice 3 in three clusters.

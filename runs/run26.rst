@@ -9,7 +9,7 @@ judges the tree with M5's; the early views now take M5's too (``views.tcl``, com
 ECO round the top compares the insertion that its tree was built to with the routed slice's (``make`` stops beyond
 the tree's 10 ps tolerance; ``make top-insertion-fault`` shows the comparison failing on a 41.9 ps difference).
 
-The run is in two parts:
+The run is in three parts:
 
 - Part 1, ``scripts/timed_make.sh -j4 signoff`` at 24674a9, from 16:17 to 19:41. The slice's threshold-voltage stage
   read its second ECO round, as the flow had done since b77dd9b, and the slice's sign-off run failed. The top's first
@@ -18,6 +18,10 @@ The run is in two parts:
   slice's threshold-voltage stage on its third ECO round again. Every stage whose inputs did not change was kept
   (the slice through its second round, the top through its detailed route); the slice's third round, threshold-voltage
   and final stages, its views and sign-off run, and the top's ECO rounds ran again.
+- Part 3, from 22:17 the next session, at f55c7d4 and then 6592185: the top's third ECO round, threshold-voltage and
+  final stages, the late change's slice ECO, the top on it, the sign-off runs of ``dce_top``, ``dce_slice_eco`` and
+  ``dce_top_eco``, and the own checks. It was run as several make commands (below) so that no two detailed routes
+  and a sign-off run shared the memory.
 
 Clock insertion
 ---------------
@@ -100,6 +104,116 @@ the slice's rounds too and make would have rerun them: the legalisation then pla
 and the round left -24.2 ps of setup (the same path) and +7.1 ps of hold. The record was written then; the third
 round, threshold-voltage and final stages did not run.
 
+Part 3
+------
+
+Part 3 ran in the same build folder, as four make commands:
+
+- ``scripts/timed_make.sh -j2 top-final slice-eco-views`` at f55c7d4, 22:17 to 23:50: the top's third ECO round and
+  its first threshold-voltage and final stages, and beside them the late change's slice ECO, its threshold-voltage
+  and final stages and its views. Only the two detailed routes ran together.
+- ``make -o build/signoff/status/dce_slice build/signoff/status/dce_top`` at 6592185, from 23:27: the slice's
+  threshold-voltage stage again, the top's threshold-voltage and final stages again, and the top's sign-off run.
+- ``scripts/timed_make.sh -j3 -o build/signoff/status/dce_slice -o build/signoff/status/dce_top`` with the targets
+  ``build/signoff/status/dce_slice_eco``, ``build/signoff/status/dce_top_eco`` and ``build/signoff/own/`` ``model-check``,
+  ``scan-shift``, ``reset-x``, ``hash-slack`` and ``flat-timing-eco``, at 6592185, from 23:50.
+- ``make -o build/signoff/status/dce_slice -o build/signoff/status/dce_top build/signoff/own/flat-timing
+  build/signoff/own/targets`` at 6592185, from 00:27, after the top's sign-off run.
+
+``-o`` keeps part 2's sign-off verdict of the slice, whose databases did not change, and keeps the later commands from
+starting the top's sign-off run a second time beside the first.
+
+Stamps. Commit fad4315 changed ``eco.tcl``, an input of every ECO round, after the slice's three rounds and the top's
+first had run. Its change acts only when the legalisation fails, and the logs of those four rounds show no such
+failure, so their databases are the ones the changed script writes. Their stamps, and that of the top's second round,
+which part 2 ran by hand with the changed script, were written again with the changed script's checksum and make kept
+the databases. A first try wrote the stamps without their old dates, and make started the slice's first round again;
+it was stopped within a minute, and that round's log and its ``6_eco.spef``, which no later stage reads, now hold
+that minute's extraction of the routed database.
+
+The top's third ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round's repair inserted 4 buffers on 3 slew misses and 6 hold buffers and gave 2 cells a faster flavour; its setup
+repair left -24.2 ps at ``u_axi.product_high[21]_reg``. 93 cells were added, resized or moved, and its route of every
+signal net ended with 0 violations after 33 min. It left -20.2 ps of setup and +7.0 ps of hold.
+
+Hold at the start of a session. The round's first reading of hold, -7.5 ps, and the first threshold-voltage stage's
+-7.6 ps are taken before the SDC is read again with the parasitics in. The SDC's port delays count from a reference
+pin, the register nearest the mean clock arrival, which is chosen when the SDC is read; in a new session that is
+before the parasitics are read, and the pin chosen (``out_width_last[2]_reg/CLK``) is not the one nearest the
+extracted mean. The top's input paths then read about 9 ps less hold, worst ``load_kind`` into
+``u_load.u_input.skid_data[128]_reg`` at FF, -7.65 ps. The hold view's first toggle reads the SDC again and gives the
+sign-off figure: the round's own hold repair started from +7.08 ps, and sign-off read +1.33 ps on the first
+threshold-voltage database where a new session read -7.65 ps. The threshold-voltage stage now reads the SDC again
+once the parasitics are in (6592185). The ECO rounds still print their first hold figure before it; their repairs
+come after the first toggle and do not see the offset.
+
+The threshold-voltage stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At f55c7d4 the stage swapped 13 registers to SLVT and one of them back to RVT for hold, and left -4.5 ps. Sign-off's
+slack check on its final database (``signoff run signoff/dce_top.toml --only slack``) read ``SIGNOFF FAIL``: setup
+-4.53 ps from ``u_axi.select_y[6]_reg`` to ``u_axi.product_high[21]_reg``, 2 of 13,216 endpoints, and hold +1.33 ps
+(``runs/run26_vt_top.txt``). The stage's register pass took one list of paths. In that list the worst path into
+``product_high[21]`` started at ``select_y[5]``, which it swapped (+2.3 ps), and the path from ``select_y[6]``,
+then the worst, was never read. In an sta session on that database, ``select_y[6]_reg`` alone taken to LVT or SLVT
+gave +3.4 ps with the hold unchanged. The register pass now runs until a pass swaps nothing, and its hold floor comes
+from the figure read after the SDC (6592185).
+
+At 6592185, on the same ECO database, three passes swapped 11, 2 and 1 registers: setup +8.0 ps and hold +2.2 ps,
+14 registers to SLVT, none back. The slice's stage at 6592185 wrote the same database, byte for byte, as at c6b63ee,
+so no later slice stage ran again.
+
+The late change
+~~~~~~~~~~~~~~~
+
+The slice ECO on this slice added 6 cells, rewired 6 spares and removed, resized or moved none; it routed its 30
+nets and the 46,342 beside them again with 0 violations, in 79 min beside the top's third round (42 min in part 1).
+Its threshold-voltage stage found nothing to do: setup +5.5 ps, hold +2.9 ps. The top on it kept the top's databases,
+as the ECO does not change the slice's abstract.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====================================  =========================================================
+Configuration       Verdict                                Figures
+==================  =====================================  =========================================================
+``dce_slice``       ``SIGNOFF PASS``, 29 passed (part 2)   setup +5.5 ps, hold +3.3 ps, slew 300 ps, IR 0.589% and
+                                                           0.563%, 74.2 mW, 45,711 cells
+``dce_top``         ``SIGNOFF OPEN``, 29 passed            setup +8.0 ps, hold +2.2 ps at FF, slew 290.6 ps, clock
+                                                           slew 35.7 ps, port skew 24.6 ps, IR 1.77% and 1.47%,
+                                                           360.9 mW, 32,692 cells; open: mutants, 25 of 30 against 26
+``dce_slice_eco``   ``SIGNOFF PASS``, 30 passed            setup +5.5 ps, hold +2.9 ps; frozen: outline, pins, pin
+                                                           order and placement unchanged
+``dce_top_eco``     ``SIGNOFF OPEN``, 29 passed            the frozen top's figures (setup +8.0 ps, hold +2.2 ps),
+                                                           IR 1.77% and 1.48%, 361.3 mW; open: mutants, 25 of 30
+==================  =====================================  =========================================================
+
+Excerpts: ``runs/run26_signoff_slice.txt``, ``runs/run26_signoff_top.txt``, ``runs/run26_signoff_slice_eco.txt``,
+``runs/run26_signoff_top_eco.txt``.
+
+Own checks: ``make scan-shift``, ``make reset-x``, ``make hash-slack`` (299.0 ps) and ``make targets`` (SLVT 13.9% and
+13.0%, flat IR 2.36% and 2.04%) pass.
+
+``make flat-timing`` (``runs/run26_flat_timing.txt``): flat timing of the top with its four slices passes in both
+modes at SS and FF, setup +7.5 ps at SS and hold +2.2 ps at FF, with every slice port budget met; the closest are
+slice 3's weight inputs (559 of 609 ps), partial sum outputs (521 of 562 ps) and partial sum inputs (500 of 562 ps).
+The top's own timing on the slices' views passes too. The check fails on its comparison of the two at SS: at 44 slice
+outputs, 31 of them slice 3's, the top's own timing reads up to 7.55 ps less setup slack than flat timing, against
+a bar of 5 ps. At FF the hold figures agree within 2.77 ps. The cause was not found in this run.
+``make flat-timing-eco`` gives the same on the ECO levels: flat setup +5.5 ps at SS and hold +2.2 ps at FF, every
+budget met, and the comparison failing at 45 slice outputs at SS, by up to 7.55 ps.
+
+``make model-check`` (``runs/run26_model_check.txt``): the slice's views pass at every corner and in both modes
+(worst 2.32 ps); the top's views fail at SS, TT and FF in the func mode and at FF in the shift mode, only at the two
+reset ports. Setup at ``ring_rst_n`` (and at ``rst_n`` at FF) reads 243 to 245 ps more in the view than in the
+netlist: the paths end at a ``set_max_delay`` bound, which ``views.tcl`` states as the path's delay and check
+without clock latency and which the check reports that the view cannot hold, but counts. Hold at both ports has an
+arc in the view and no path in the netlist's functional timing, where the SDC has no hold check from a reset port;
+the view takes it from the hold view's reset check. Every other port bit agrees within 3.12 ps. This is the first run
+of the check on a finished top.
+
 Stage times
 -----------
 
@@ -176,11 +290,114 @@ dce_top    eco 6_eco2     86     2         4         1.7    5
 
 Processor time 11.1 core hours, 7.5 cores on average over the run.
 
+Part 3, in two tables from the samples of the two ``timed_make.sh`` commands; the other two make commands ran
+beside them, and their stages appear in the same samples. In the first table the ``hold``, ``hold2``, ``hold3``,
+``setup`` and ``whatif`` sessions, the two ``6_vt_check`` stages and the sign-off run at 47 min (the slack check
+alone) are the analysis of the threshold-voltage stage above, run by hand; the second ``vt_swap 6_vt`` of each level
+and what follows them are the second make command. In the second table the top's sign-off run had started 8 min
+before the third command, the second set of top views at 18 min is the ECO top's, and ``make flat-timing`` shows as
+four long sessions (flat) and four short ones (the top's own timing on the slices' views); the second set of eight is
+``make flat-timing-eco``.
+
+Run from 22:17 to 23:50, 93 min of wall time. Times are read from 30 s samples, so each is good to about half a minute.
+
+=============  ==================  =====  ========  ========  =====  ============
+level          stage               start  wall min  core min  cores  threads seen
+=============  ==================  =====  ========  ========  =====  ============
+-              eco_patch           0      0         0         0.9    1
+dce_top        eco 6_eco3          0      35        300       8.7    24
+dce_slice_eco  slice_eco           1      79        293       3.7    8
+dce_top        vt_swap 6_vt        35     9         19        2.1    5
+dce_top        hold                42     1         1         1.2    5
+dce_top        hold2               44     1         1         1.5    5
+dce_top        hold2               44     1         1         1.5    5
+dce_top        final               44     0         0         0.2    5
+-              klayout             44     0         0         0.2    1
+dce_top        hold3               45     1         1         1.4    5
+dce_top        setup               46     1         1         1.5    5
+dce_top        signoff run         47     2         1         0.4    19
+dce_top        whatif              50     2         3         1.9    5
+dce_top        whatif              52     3         7         2.1    5
+dce_slice      vt_swap 6_vt_check  56     1         3         2.0    5
+dce_top        vt_swap 6_vt_check  58     12        24        2.1    5
+dce_slice      vt_swap 6_vt        70     1         2         1.9    5
+dce_top        vt_swap 6_vt        72     12        25        2.1    5
+dce_slice_eco  vt_swap 6_eco_vt    80     1         3         1.9    5
+dce_slice_eco  views SS            82     6         12        2.1    5
+dce_slice_eco  views TT            82     6         12        2.1    5
+dce_top        klayout             84     0         0         0.3    1
+dce_top        signoff run         85     8         11        1.4    75
+-              verilator_bin       86     0         0         0.2    1
+-              verilator_bin       87     0         0         0.1    1
+-              verilator_bin       87     0         0         0.0    1
+-              verilator_bin       88     0         0         0.6    1
+dce_slice_eco  views FF            88     5         10        2.2    5
+=============  ==================  =====  ========  ========  =====  ============
+
+Processor time 12.2 core hours, 7.9 cores on average over the run.
+
+Run from 23:50 to 01:33, 103 min of wall time. Times are read from 30 s samples, so each is good to about half a minute.
+
+=============  ====================  =====  ========  ========  =====  ============
+level          stage                 start  wall min  core min  cores  threads seen
+=============  ====================  =====  ========  ========  =====  ============
+dce_top        signoff run           -8     43        16        0.4    69
+dce_slice      hash_slack            0      0         0         1.0    5
+dce_slice_eco  signoff run           0      36        35        1.0    83
+-              vvp                   0      0         0         0.3    1
+-              verilator_bin         0      0         0         0.0    1
+dce_top        views SS              1      9         13        1.4    5
+dce_top        views TT              1      10        13        1.4    5
+-              verilator_bin         2      1         1         0.7    1
+-              verilator_bin         3      1         1         0.7    1
+-              verilator_bin         4      1         1         0.9    1
+dce_top        views FF              10     8         13        1.6    5
+-              vvp                   11     1         1         1.0    1
+-              iverilog              12     0         0         0.0    1
+-              vvp                   12     5         5         1.0    1
+-              klayout               18     0         0         0.1    1
+dce_top        views SS              18     7         15        2.2    5
+dce_top        views TT              19     7         15        2.2    5
+dce_top        views FF              25     7         14        1.9    5
+-              model_check           26     2         5         2.2    5
+-              model_check           26     2         5         2.1    5
+-              model_check           29     2         5         2.0    5
+-              model_check           29     2         5         2.1    5
+-              model_check           31     2         5         2.2    5
+-              model_check           31     2         5         2.2    5
+-              model_check           34     2         7         3.0    5
+-              model_check           34     2         5         3.0    5
+-              model_check           36     3         6         2.4    5
+-              model_check           36     3         7         2.4    5
+flat           flat timing func SS   37     11        36        3.3    5
+flat           flat timing func FF   37     10        34        3.3    5
+dce_top_eco    signoff run           37     45        18        0.4    75
+-              model_check           39     4         6         1.7    5
+-              model_check           39     3         6         1.6    5
+-              verilator_bin         40     0         0         0.7    1
+flat           flat timing shift SS  48     9         30        3.4    5
+flat           flat timing shift FF  48     8         28        3.4    5
+flat           flat timing func SS   57     2         6         3.5    5
+flat           flat timing func FF   57     2         5         3.3    5
+flat           flat timing shift SS  58     2         6         3.4    5
+flat           flat timing shift FF  59     2         5         3.2    5
+-              klayout               59     0         0         0.0    1
+dce_slice      check_floorplan       61     0         0         0.0    5
+flat           flat timing func SS   82     9         33        3.8    5
+flat           flat timing func FF   82     8         31        3.8    5
+flat           flat timing shift SS  91     9         32        3.7    5
+flat           flat timing shift FF  91     8         31        3.8    5
+flat           flat timing func SS   100    1         4         3.3    5
+flat           flat timing func FF   100    1         4         3.3    5
+flat           flat timing shift SS  101    1         4         3.5    5
+flat           flat timing shift FF  101    1         4         3.4    5
+=============  ====================  =====  ========  ========  =====  ============
+
+Processor time 8.7 core hours, 5.1 cores on average over the run.
+
 Not done in this run
 --------------------
 
-- The top's third ECO round, threshold-voltage and final stages, the top's views, the late change's slice
-  ECO and the top on it, the sign-off runs of ``dce_top``, ``dce_slice_eco`` and ``dce_top_eco``, and the own checks
-  (``make model-check``, ``make flat-timing`` at every slice pin, ``make targets`` and the rest). Part 2 left them
-  out, so that two detailed routes and a sign-off run would not share the memory again, and the session ended before
-  they could run. Run 26 therefore gives no verdict for the top and no flat timing at the slice pins.
+- One ``make signoff`` over the whole flow: the run was made in three parts and, in part 3, as four make commands,
+  with the slice's sign-off verdict of part 2 kept.
+- ``signoff run --release``, since the top and its ECO configuration have an open item.

@@ -12,62 +12,56 @@ miss queue and a 16-sample reorder buffer, a bilinear interpolator and a 4 x `CO
 
 ![dce_top routed](runs/dce_top_route.png)
 
-*`dce_top` routed (run 24), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
+*`dce_top` routed (run 26), 410.724 x 433.620 um, M2 to M6: the spine with the eight top SRAMs on the west, the four
 slices (their M6 supply straps in violet), and the notch for the NPU's DMA block at the northeast.
-`runs/dce_top_grid.png` shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 24).*
+`runs/dce_top_grid.png` shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 26).*
 
-**`dce_slice` and the late change's `dce_slice` are signed off; `dce_top` and its ECO configuration are not.** Run 24,
-`make signoff` from a clean checkout with an empty build folder, ending at commit f1bf542 (record `runs/run24.rst`),
-gives:
+**`dce_slice` and the late change's `dce_slice` are signed off; `dce_top` and its ECO configuration are open on the
+mutant score alone, and two of the project's own checks fail.** Run 26 built both levels from an empty build folder in
+three parts, at commits 24674a9, c6b63ee and 6592185 (record `runs/run26.rst`), and gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
-| `dce_slice` | `SIGNOFF PASS`, 28 passed (`runs/run24_signoff_slice.txt`) | -- |
-| `dce_top` | `SIGNOFF OPEN`, 28 passed (`runs/run24_signoff_top.txt`) | mutants, 25 of 30 caught against 26 (`signoff/pending`) |
-| `dce_slice_eco` | `SIGNOFF PASS`, 29 passed (`runs/run24_signoff_slice_eco.txt`) | -- |
-| `dce_top_eco` | `SIGNOFF OPEN`, 28 passed (`runs/run24_signoff_top_eco.txt`) | mutants, as the frozen top |
-| own checks | all pass: scan shift and four-state reset at both levels, flat timing and flat timing of the ECO levels (both modes, SS and FF), targets, hash reserve (299.0 ps) | -- |
+| `dce_slice` | `SIGNOFF PASS`, 29 passed (`runs/run26_signoff_slice.txt`) | -- |
+| `dce_top` | `SIGNOFF OPEN`, 29 passed (`runs/run26_signoff_top.txt`) | mutants, 25 of 30 caught against 26 (`signoff/pending`) |
+| `dce_slice_eco` | `SIGNOFF PASS`, 30 passed (`runs/run26_signoff_slice_eco.txt`) | -- |
+| `dce_top_eco` | `SIGNOFF OPEN`, 29 passed (`runs/run26_signoff_top_eco.txt`) | mutants, as the frozen top |
+| own checks | pass: scan shift and four-state reset at both levels, hash reserve (299.0 ps), targets; inside `make flat-timing` and `make flat-timing-eco`, flat timing passes at every slice pin in both modes at SS and FF | `make flat-timing` and `make flat-timing-eco`: the comparison of the top's own timing with flat timing at SS, up to 7.55 ps apart at slice outputs against a 5 ps bar; `make model-check`: the top's view at its two reset ports (*Open items*) |
 
-The run was made in a checkout outside the project's working copy, where the lock comparison has nothing to read and
-is not applicable, so each count is one less than in the working copy. The top meets every timing, electrical, clock,
-power, IR, DRC, LVS and routing check; its one open item is the mutant score, where mutant 19 (the generator's slice
-arbiter) survives because it moves only the timing of port events, within what the interface allows, and `make
-bench`'s deal monitor, which catches it, looks inside the design (*Mutant survivors*). Because an open item remains,
-`signoff run --release` was not run, and `make signoff` ends with status 1 on the two `SIGNOFF OPEN` verdicts.
+The top meets every timing, electrical, clock, power, IR, DRC, LVS and routing check of the sign-off; its one open
+item there is the mutant score, where mutant 19 (the generator's slice arbiter) survives because it moves only the
+timing of port events, within what the interface allows, and `make bench`'s deal monitor, which catches it, looks
+inside the design (*Mutant survivors*). Run 26 was made as several make commands (its record lists them), not as one
+`make signoff`; that command would end with status 1 on the two `SIGNOFF OPEN` verdicts and the failing own checks.
+Because open items remain, `signoff run --release` was not run.
 
 ## Work toward release 1.2
 
 Release 1.2 is to be release 1.1's design with timing views that hold at the pins, built in one run of `make
-signoff` from an empty folder within a working day. Landed so far, none of it yet in a whole run:
+signoff` from an empty folder within a working day. Landed, and used by run 26:
 
 - each level's Liberty is characterized in sta on a grid of clock slew, data slew and load, with the level's own
-  derates inside every arc (*Integration of guangxi-dce*, Hand-off views); on run 25's routed slice, `psum_ready`'s
-  setup at 154 ps of slew reads 81.5 ps where release 1.1's view read 40.9 ps, equal to the slice netlist's own timing
-  within 0.02 ps. The top's threshold-voltage stage no longer aims 50 ps above its target into a slice's inputs;
-- `make model-check` times each view against its level's netlist and parasitics, and `make flat-timing` compares the
-  top's own timing with flat timing at every slice pin;
-- the top is placed, given its clock tree and routed on the slice's early views while the slice is routed, and the
-  own checks run beside the sign-off runs. The early views take the clock-tree stage's M5 clock wire, so the
-  insertion that the top's tree is built to is the routed slice's: in run 26, 255.3 ps early against 247.3 ps routed
-  (289.7 ps with the platform's M3 clock wire). Before its first ECO round the top compares the two and stops beyond
-  the tree's 10 ps tolerance (`runs/run26_insertion.txt`);
-- `scripts/timed_make.sh` and `scripts/stage_times.py` give a run's time by stage; run 25's table is in
-  `runs/run25.rst`, run 26's in `runs/run26.rst`.
+  derates inside every arc (*Integration of guangxi-dce*, Hand-off views); `make model-check` times each view against
+  its level's netlist and parasitics, and on run 26's slice every view agrees within 2.32 ps;
+- the top is placed, given its clock tree and routed on the slice's early views while the slice is routed, and
+  repaired on its final views. The early views take the clock-tree stage's M5 clock wire, and the insertion that the
+  top's tree is built to agrees with the routed slice's: in run 26, 255.3 ps early against 247.2 ps routed (289.7 ps with the
+  platform's M3 clock wire). Before its first ECO round the top compares the two and stops beyond the tree's 10 ps
+  tolerance (`runs/run26_insertion.txt`). Flat timing of the top with its four slices then passes at every slice pin
+  (setup +7.5 ps at SS, hold +2.2 ps at FF; `runs/run26_flat_timing.txt`);
+- the ECO rounds' legalisation unlocks the cells near a changed one when it finds no site among locked cells, and the
+  threshold-voltage stage swaps registers in passes until one swaps nothing and reads the SDC again once the
+  parasitics are in (`runs/run26.rst`, part 3);
+- `scripts/timed_make.sh` and `scripts/stage_times.py` give a run's time by stage; run 26's tables are in
+  `runs/run26.rst`.
 
-The slice keeps three ECO rounds: with its threshold-voltage stage on the second round, run 26's slice failed sign-off
-on the second round's three router violations and 17 slew misses (`runs/run26_slice_eco2_signoff.txt`).
-Run 26 (`runs/run26.rst`, from an empty build folder at 24674a9 and c6b63ee) rebuilt the slice, which gives
-`SIGNOFF PASS` with 29 checks passed (setup +5.5 ps, hold +3.3 ps, as run 24; `runs/run26_signoff_slice.txt`), and
-the top through its second ECO round: -24.2 ps of setup on the top's own path into the row multiply, which the
-rounds' repair finds no move for, and +7.1 ps of hold. The top's later stages, the other sign-off runs and the own
-checks were not run.
-
-The figures above this section remain release 1.1's until the release run is made.
+Not yet done for release 1.2: one `make signoff` from an empty folder within a working day (run 26 took 204, 89
+and 196 min of wall time in its three parts), the two failing own checks, and the release run.
 
 ## Release 1.1
 
 Release 1.1 (tag `v1.1`) is release 1.0's design rebuilt from an empty build folder, with the figures of run 24
-above. The RTL, testbench, constraints and sign-off configurations are release 1.0's. The flow differs in three
+(`runs/run24.rst`). The RTL, testbench, constraints and sign-off configurations are release 1.0's. The flow differs in three
 places, each recorded in `runs/run24.rst`:
 
 - the final stage's netlist has a make rule, so that make can plan a run from an empty folder;
@@ -96,45 +90,47 @@ its clock-tree stage was not exactly repeatable, so its databases cannot be rebu
 ## Targets and measured figures
 
 Slacks, power and IR drop rest on the SRAMs' typical-only views and power estimates, so they are estimates. Figures
-are run 24's (`make signoff` from an empty build folder, ending at commit f1bf542) unless a row says otherwise; the
-records give each stage.
+are run 26's (from an empty build folder, in three parts ending at commit 6592185; `runs/run26.rst`) unless a row
+says otherwise; the records give each stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, run 24 |
-| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, run 24 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (29 with the lock) | run 24 |
-| slice setup at SS, extracted | 0 ps | +5.5 ps | run 24 |
-| slice setup by stage | -- | -76.7 ps at global route, -93.9 ps routed, -4.4, -0.6 and -14.2 ps after the three ECO rounds, +5.5 ps after the threshold-voltage stage | run 24 |
-| slice hold at SS and FF | 0 ps | +3.3 ps at FF | run 24 |
-| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 300 ps; 39.1 ps; 26.7 ps | run 24 |
-| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | run 24 |
-| slice DRC, LVS, routing | clean | pass; 0 router violations | run 24 |
-| hash to tag address slack (late change) | at least 80 ps | 299.0 ps | `make hash-slack`, run 24 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 24 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (ECO slice the same); top 25 and 18, ECO top 25 and 17 (listed miss) | run 24 |
-| top setup at SS | 0 ps | +12.1 ps, `u_axi.select_y[4]_reg` into the row multiply | run 24 |
-| top setup by stage | -- | -2.4 ps after the tree, +18.6 ps after global route, -32.7 ps routed, -8.9, +0.3 and -2.6 ps after the three ECO rounds, +12.1 ps after the threshold-voltage stage | run 24 |
-| top hold | 0 ps | +7.7 ps at FF in both modes, +18.4 ps at SS | run 24 |
-| top slew, capacitance, fan-out | 320 ps, library limits, 32 | worst slew 289 ps; 0 pins over | run 24 |
-| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations | run 24 |
-| top DRC and LVS | clean | pass | run 24 |
-| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.47% | run 24 |
-| flat IR drop | 3.0% a rail | VDD 2.36%, VSS 2.04% | `make targets`, run 24 |
-| SLVT share | at most 32% | slice 13.9%, top 12.4% | `make targets`, run 24 |
-| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 25.4 ps; clock slew 33.0 ps | run 24 |
-| flat timing, both levels | 0 ps | setup +7.5 ps at SS, hold +2.1 ps at FF; both modes pass | `make flat-timing`, run 24 |
-| flat timing, ECO levels | 0 ps | setup +5.5 ps at SS, hold +1.3 ps at FF; both modes pass | `make flat-timing-eco`, run 24 |
-| slice port budgets | met in flat timing | every budget of every slice; the closest are slice 3's weight inputs (521 of 609 ps) and miss and partial sum inputs (438 and 437 of 562 ps) | `make flat-timing`, run 24 |
-| cells, slice | about 26,000 | 41,204 placed, 45,711 at sign-off with buffers and ties (`COLUMNS` = 2) | run 24 |
-| cells, top's own logic | about 14,000 | 29,367 placed, 32,623 at sign-off | run 24 |
-| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 24 |
-| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 24 |
-| slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | run 24 |
-| engine power at TT | -- | 360.9 mW, most of it the SRAMs and the four slices (estimates) | run 24 |
-| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 0 removed, 0 resized, 0 moved; 25,285 nets rerouted (every signal net, on the kept guides) | run 24 (`runs/run24_eco_frozen.txt`) |
-| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with the lock); setup +5.5 ps, hold +2.9 ps | run 24 |
-| ECO top | the frozen top's figures | SIGNOFF OPEN, 28 checks passed, the frozen top's figures (setup +12.1 ps, hold +7.7 ps, IR VDD 1.77%, power 361.3 mW); mutants 25 and 17 (listed miss) | run 24 |
+| cycles per output pixel per 16 input channels, all hits | at most 9.0 | 9.000 | bench `test=workload`, run 26 |
+| cycles per sample in one slice, all hits | at most 4.0 | 4.000 | bench `test=workload`, run 26 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run 26 |
+| slice setup at SS, extracted | 0 ps | +5.5 ps | run 26 |
+| slice setup by stage | -- | -76.7 ps at global route, -93.9 ps routed, -4.4, -0.6 and -14.2 ps after the three ECO rounds, +5.5 ps after the threshold-voltage stage | run 26 |
+| slice hold at SS and FF | 0 ps | +3.3 ps at FF | run 26 |
+| slice slew, clock slew, port skew | 320 ps, 60 ps at TT, 46.9 ps | worst 300 ps; 39.1 ps; 26.7 ps | run 26 |
+| slice IR drop | 0.7% a rail | VDD 0.589% (4.12 mV), VSS 0.563% | run 26 |
+| slice DRC, LVS, routing | clean | pass; 0 router violations | run 26 |
+| hash to tag address slack (late change) | at least 80 ps | 299.0 ps | `make hash-slack`, run 26 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | run 26 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (ECO slice the same); top 25 and 18, ECO top 25 and 17 (listed miss) | run 26 |
+| top setup at SS | 0 ps | +8.0 ps, `u_axi.select_y[3]_reg` into the row multiply (`u_axi.product_low[21]_reg`) | run 26 |
+| top setup by stage | -- | -32.6 ps at placement, +1.7 ps after the tree, -21.9 ps at global route (all on the slice's early views), -89.3 ps routed on the final views, -22.0, -24.2 and -20.2 ps after the three ECO rounds, +8.0 ps after the threshold-voltage stage | run 26 |
+| top hold | 0 ps | +2.2 ps at FF in both modes, +17.9 ps at SS | run 26 |
+| top slew, capacitance, fan-out | 320 ps, library limits, 32 | worst slew 290.6 ps; 0 pins over | run 26 |
+| top routing | no overflow, clean detailed route | 0 overflow; 0 router violations | run 26 |
+| top DRC and LVS | clean | pass | run 26 |
+| top IR drop | 2.3% a rail | VDD 1.77% (12.4 mV), VSS 1.47% | run 26 |
+| flat IR drop | 3.0% a rail | VDD 2.36%, VSS 2.04% | `make targets`, run 26 |
+| SLVT share | at most 32% | slice 13.9%, top 13.0% | `make targets`, run 26 |
+| top clocks | port skew 46.9 ps, slew 60 ps at TT | port skew 24.6 ps; clock slew 35.7 ps | run 26 |
+| slice clock insertion, early against routed | within 10 ps | 255.3 ps against 247.2 ps, +8.1 ps | run 26 (`runs/run26_insertion.txt`) |
+| flat timing, both levels | 0 ps | setup +7.5 ps at SS, hold +2.2 ps at FF; both modes pass | `make flat-timing`, run 26 |
+| flat timing, ECO levels | 0 ps | setup +5.5 ps at SS, hold +2.2 ps at FF; both modes pass | `make flat-timing-eco`, run 26 |
+| top's own timing against flat at slice pins | within 5 ps | hold within 2.77 ps at FF; setup up to 7.55 ps under flat at slice outputs at SS (listed miss) | `make flat-timing`, run 26 |
+| slice port budgets | met in flat timing | every budget of every slice; the closest are slice 3's weight inputs (559 of 609 ps), partial sum outputs (521 of 562 ps) and partial sum inputs (500 of 562 ps) | `make flat-timing`, run 26 |
+| cells, slice | about 26,000 | 41,204 placed, 45,711 at sign-off with buffers and ties (`COLUMNS` = 2) | run 26 |
+| cells, top's own logic | about 14,000 | 29,462 placed, 32,692 at sign-off | run 26 |
+| slice outline | 1.3:1 at 54%, 23,518 um2 | die 174.204 x 135.000 um (23,517.5 um2), core 169.884 x 130.680 um | run 26 |
+| top outline | L, notch 30% of the box, channels at most 12 um, box 178,099 um2 | 410.724 x 433.620 um, notch 30.1%, channels 11.88 to 11.99 um | run 26 |
+| slice power at TT | -- | 74.2 mW, 59.6 mW of it SRAM estimates | run 26 |
+| engine power at TT | -- | 360.9 mW, 343.8 mW of it the SRAMs and the four slices (estimates) | run 26 |
+| ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 6 spares rewired, 0 removed, 0 resized, 0 moved; its 30 nets and the 46,342 beside them routed again | run 26 |
+| ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +5.5 ps, hold +2.9 ps | run 26 |
+| ECO top | the frozen top's figures | SIGNOFF OPEN, 29 checks passed, the frozen top's figures (setup +8.0 ps, hold +2.2 ps, IR VDD 1.77%, power 361.3 mW); mutants 25 and 17 (listed miss) | run 26 |
 
 ## Using the repository
 
@@ -172,7 +168,7 @@ something, and the layout pictures.
 
 ## Open items
 
-Each miss is a row of `signoff/pending` with its figure.
+Each miss of a sign-off run is a row of `signoff/pending` with its figure; the own checks' misses are listed here.
 
 - Mutants: the top's draw catches 25 of 30 against 26, in both top configurations; mutant 19 is caught by `make
   bench`'s deal monitor, which the sign-off's mutant run cannot include, and 0, 2, 24 and 27 are equivalent
@@ -182,20 +178,31 @@ Each miss is a row of `signoff/pending` with its figure.
   property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
 - Cell counts are 1.6 to 2.3 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- Release 1.1's slice views state each input's setup as one figure at no input slew, so its top's own timing is
-  optimistic where a long wire reaches a slice pin with a slow edge (45 ps at `u_slice3/psum_ready` in run 24, at
-  154 ps of slew). The tabled views that replace them have been checked on run 25's routed slice. Run 26 built the
-  top on them through its second ECO round (-24.2 ps of setup, +7.1 ps of hold after it); no top on them has been finished and signed off, so flat timing at the slice pins
-  and the specification's budgets table with the top's own and the flat figure are still to come.
-- `make signoff` from an empty build folder does not yet fit a working day. In run 26 the slice took 2 h 38 min to
-  its second ECO round and needs a third (about 45 min); the top's three ECO rounds can start only on the slice's
-  final views, and the late change's slice ECO, the top's ECO route and the slice's sign-off run together overflowed
-  the 48 GB of memory, which stopped the top's first ECO route (`runs/run26.rst`). The run needs an order of its
-  stages that keeps their memory within the machine's, and a shorter ECO round.
+- `make flat-timing` (and `make flat-timing-eco`) fails on its comparison of the top's own timing with flat timing at
+  SS: at 44 slice output pins, 31 of them slice 3's, the top's own timing on the slice's views reads up to 7.55 ps less
+  setup slack than flat timing, against a bar of 5 ps either way. The error is on the safe side, hold at FF agrees
+  within 2.77 ps, and flat timing itself passes at every slice pin. `make model-check` finds the slice's views within
+  2.32 ps in a wrapper with lumped loads; the cause of the larger difference inside the top has not been found
+  (`runs/run26_flat_timing.txt`).
+- `make model-check` fails on the top's views at its two reset ports: setup at `ring_rst_n` (and `rst_n` at FF in the
+  shift mode), where the view is 243 to 245 ps above the netlist's timing, and hold at both, where the view has an arc and
+  the netlist's functional timing has none. The setup paths end at a `set_max_delay` bound, which the view states as
+  the path's delay and check without clock latency and which the check reports it cannot hold but still counts; the
+  hold arcs come from the hold view's reset check, which the functional SDC does not have. Every other port bit of
+  the top's views agrees within 3.12 ps. Whether the view or the check is to change is not decided
+  (`runs/run26_model_check.txt`).
+- `make signoff` from an empty build folder does not yet fit a working day. Run 26 took 204, 89 and 196 min
+  of wall time in its three parts, with the top's second ECO round run by hand between parts 2 and 3. The late
+  change's slice ECO, the top's ECO route and the slice's sign-off run together overflowed the 48 GB of memory in
+  part 1; in part 3 the two detailed routes alone took 35 GB. The run needs an order of its stages that keeps their
+  memory within the machine's, and shorter ECO rounds.
+- The ECO rounds print their first hold figure before the SDC is read again with the parasitics in, so on the top it
+  reads about 9 ps low (-7.5 ps where the round's own repair then started from +7.08 ps; `runs/run26.rst`, part 3).
+  The repairs and the later figures are not affected.
 - The top's clock tree delays each slice's feed in steps of about 30 ps, so a feed can reach its pin up to one step
   after its target: slice 1's by 22.0 ps in run 26. The top's own timing on the final views sees the skew.
 - Release 1.0's databases (runs 22 and 23) were built with the earlier clock-tree stage, so they cannot be rebuilt
   byte for byte from committed files. Release 1.1's slice was built twice from an empty folder with the same
   database at every stage; the top's clock-tree stage was repeated with the same database, but its whole flow was
   built once.
-- `signoff run --release` has not been run, because the top has an open item.
+- `signoff run --release` has not been run, because the top has open items.
