@@ -207,11 +207,12 @@ budget met, and the comparison failing at 45 slice outputs at SS, by up to 7.55 
 
 ``make model-check`` (``runs/run26_model_check.txt``): the slice's views pass at every corner and in both modes
 (worst 2.32 ps); the top's views fail at SS, TT and FF in the func mode and at FF in the shift mode, only at the two
-reset ports. Setup at ``ring_rst_n`` (and at ``rst_n`` at FF) reads 243 to 245 ps more in the view than in the
-netlist: the paths end at a ``set_max_delay`` bound, which ``views.tcl`` states as the path's delay and check
-without clock latency and which the check reports that the view cannot hold, but counts. Hold at both ports has an
-arc in the view and no path in the netlist's functional timing, where the SDC has no hold check from a reset port;
-the view takes it from the hold view's reset check. Every other port bit agrees within 3.12 ps. This is the first run
+reset ports. Setup at ``ring_rst_n`` reads 241 to 245 ps more in the view than in the netlist's timing at SS (102
+to 167 ps at TT and FF), and setup at ``rst_n`` at FF, in both modes, 8.8 to 31.3 ps less, on the unsafe side. Both
+ports' setup paths end at a ``set_max_delay`` bound, which ``views.tcl`` states as the path's delay and check without
+clock latency, and which the check reports that the view cannot hold, but counts. Hold at both ports has an arc in
+the view and no path in the netlist's functional timing, where the SDC makes hold from the reset ports false; where
+the view's hold arc comes from was not traced in this run. Every other port bit agrees within 3.12 ps. This is the first run
 of the check on a finished top.
 
 Stage times

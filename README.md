@@ -184,12 +184,13 @@ Each miss of a sign-off run is a row of `signoff/pending` with its figure; the o
   within 2.77 ps, and flat timing itself passes at every slice pin. `make model-check` finds the slice's views within
   2.32 ps in a wrapper with lumped loads; the cause of the larger difference inside the top has not been found
   (`runs/run26_flat_timing.txt`).
-- `make model-check` fails on the top's views at its two reset ports: setup at `ring_rst_n` (and `rst_n` at FF in the
-  shift mode), where the view is 243 to 245 ps above the netlist's timing, and hold at both, where the view has an arc and
-  the netlist's functional timing has none. The setup paths end at a `set_max_delay` bound, which the view states as
-  the path's delay and check without clock latency and which the check reports it cannot hold but still counts; the
-  hold arcs come from the hold view's reset check, which the functional SDC does not have. Every other port bit of
-  the top's views agrees within 3.12 ps. Whether the view or the check is to change is not decided
+- `make model-check` fails on the top's views at its two reset ports. Setup at `ring_rst_n` reads 241 to 245 ps more
+  in the view than in the netlist's timing at SS (102 to 167 ps at TT and FF), and setup at `rst_n` at FF, in both
+  modes, 8.8 to 31.3 ps less, on the unsafe side. Both ports' setup paths end at a `set_max_delay` bound, which the
+  view states as the path's delay and check without clock latency, and which the check reports it cannot hold but
+  still counts. Hold at both ports has an arc in the view and no path in the netlist's functional timing, where the
+  SDC makes hold from the reset ports false; where the view's hold arc comes from has not been traced. Every other
+  port bit of the top's views agrees within 3.12 ps. Whether the view or the check is to change is not decided
   (`runs/run26_model_check.txt`).
 - `make signoff` from an empty build folder does not yet fit a working day. Run 26 took 204, 89 and 196 min
   of wall time in its three parts, with the top's second ECO round run by hand between parts 2 and 3. The late
