@@ -211,8 +211,10 @@ reset ports. Setup at ``ring_rst_n`` reads 241 to 245 ps more in the view than i
 to 167 ps at TT and FF), and setup at ``rst_n`` at FF, in both modes, 8.8 to 31.3 ps less, on the unsafe side. Both
 ports' setup paths end at a ``set_max_delay`` bound, which ``views.tcl`` states as the path's delay and check without
 clock latency, and which the check reports that the view cannot hold, but counts. Hold at both ports has an arc in
-the view and no path in the netlist's functional timing, where the SDC makes hold from the reset ports false; where
-the view's hold arc comes from was not traced in this run. Every other port bit agrees within 3.12 ps. This is the first run
+the view and no path in the netlist's functional timing, where the SDC makes hold from the reset ports false. The
+view is one Liberty for both modes, with the larger setup and hold of the two (``views.tcl``, merge), so its hold
+arcs are the shift mode's, where the reset ports are timed into their registers, while the check compares each mode
+on its own. Every other port bit agrees within 3.12 ps. This is the first run
 of the check on a finished top.
 
 Stage times

@@ -189,8 +189,10 @@ Each miss of a sign-off run is a row of `signoff/pending` with its figure; the o
   modes, 8.8 to 31.3 ps less, on the unsafe side. Both ports' setup paths end at a `set_max_delay` bound, which the
   view states as the path's delay and check without clock latency, and which the check reports it cannot hold but
   still counts. Hold at both ports has an arc in the view and no path in the netlist's functional timing, where the
-  SDC makes hold from the reset ports false; where the view's hold arc comes from has not been traced. Every other
-  port bit of the top's views agrees within 3.12 ps. Whether the view or the check is to change is not decided
+  SDC makes hold from the reset ports false. The view is one Liberty for both modes, with the larger setup and hold
+  of the two (`views.tcl`, merge), so its hold arcs are the shift mode's, where the reset ports are timed into their
+  registers, while the check compares each mode on its own. Every other port bit of the top's views agrees within
+  3.12 ps. Whether the view or the check is to change is not decided
   (`runs/run26_model_check.txt`).
 - `make signoff` from an empty build folder does not yet fit a working day. Run 26 took 204, 89 and 196 min
   of wall time in its three parts, with the top's second ECO round run by hand between parts 2 and 3. The late
