@@ -17,16 +17,16 @@ slices (their M6 supply straps in violet), and the notch for the NPU's DMA block
 `runs/dce_top_grid.png` shows the top's M7 to M9 grid, `runs/dce_slice_route.png` the routed slice (run 26).*
 
 **`dce_slice` and the late change's `dce_slice` are signed off; `dce_top` and its ECO configuration are open on the
-mutant score alone, and two of the project's own checks fail.** Run 26 built both levels from an empty build folder in
+mutant score alone, and three of the project's own checks fail.** Run 26 built both levels from an empty build folder in
 three parts, at commits 24674a9, c6b63ee and 6592185 (record `runs/run26.rst`), and gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
 | `dce_slice` | `SIGNOFF PASS`, 29 passed (`runs/run26_signoff_slice.txt`) | -- |
-| `dce_top` | `SIGNOFF OPEN`, 29 passed (`runs/run26_signoff_top.txt`) | mutants, 25 of 30 caught against 26 (`signoff/pending`) |
+| `dce_top` | `SIGNOFF OPEN`, 29 passed (`runs/run26_signoff_top.txt`) | mutants (`signoff/pending`) |
 | `dce_slice_eco` | `SIGNOFF PASS`, 30 passed (`runs/run26_signoff_slice_eco.txt`) | -- |
 | `dce_top_eco` | `SIGNOFF OPEN`, 29 passed (`runs/run26_signoff_top_eco.txt`) | mutants, as the frozen top |
-| own checks | pass: scan shift and four-state reset at both levels, hash reserve (299.0 ps), targets; inside `make flat-timing` and `make flat-timing-eco`, flat timing passes at every slice pin in both modes at SS and FF | `make flat-timing` and `make flat-timing-eco`: the comparison of the top's own timing with flat timing at SS, up to 7.55 ps apart at slice outputs against a 5 ps bar; `make model-check`: the top's view at its two reset ports (*Open items*) |
+| own checks | pass: scan shift and four-state reset at both levels, hash reserve (299.0 ps), targets; inside `make flat-timing` and `make flat-timing-eco`, flat timing passes at every slice pin in both modes at SS and FF | `flat-timing` and `flat-timing-eco` (the top's own timing against flat timing at SS), `model-check` (the top's views at its two reset ports), each a row of `signoff/pending` |
 
 The top meets every timing, electrical, clock, power, IR, DRC, LVS and routing check of the sign-off; its one open
 item there is the mutant score, where mutant 19 (the generator's slice arbiter) survives because it moves only the
@@ -56,7 +56,7 @@ signoff` from an empty folder within a working day. Landed, and used by run 26:
   `runs/run26.rst`.
 
 Not yet done for release 1.2: one `make signoff` from an empty folder within a working day (run 26 took 204, 89
-and 196 min of wall time in its three parts), the two failing own checks, and the release run.
+and 196 min of wall time in its three parts), the three failing own checks, and the release run.
 
 ## Release 1.1
 
@@ -106,7 +106,7 @@ says otherwise; the records give each stage.
 | slice DRC, LVS, routing | clean | pass; 0 router violations | run 26 |
 | hash to tag address slack (late change) | at least 80 ps | 299.0 ps | `make hash-slack`, run 26 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | run 26 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (ECO slice the same); top 25 and 18, ECO top 25 and 17 (listed miss) | run 26 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (ECO slice the same); top 25 and 18, ECO top 25 and 17 (open, `signoff/pending`) | run 26 |
 | top setup at SS | 0 ps | +8.0 ps, `u_axi.select_y[3]_reg` into the row multiply (`u_axi.product_low[21]_reg`) | run 26 |
 | top setup by stage | -- | -32.6 ps at placement, +1.7 ps after the tree, -21.9 ps at global route (all on the slice's early views), -89.3 ps routed on the final views, -22.0, -24.2 and -20.2 ps after the three ECO rounds, +8.0 ps after the threshold-voltage stage | run 26 |
 | top hold | 0 ps | +2.2 ps at FF in both modes, +17.9 ps at SS | run 26 |
@@ -120,7 +120,7 @@ says otherwise; the records give each stage.
 | slice clock insertion, early against routed | within 10 ps | 255.3 ps against 247.2 ps, +8.1 ps | run 26 (`runs/run26_insertion.txt`) |
 | flat timing, both levels | 0 ps | setup +7.5 ps at SS, hold +2.2 ps at FF; both modes pass | `make flat-timing`, run 26 |
 | flat timing, ECO levels | 0 ps | setup +5.5 ps at SS, hold +2.2 ps at FF; both modes pass | `make flat-timing-eco`, run 26 |
-| top's own timing against flat at slice pins | within 5 ps | hold within 2.77 ps at FF; setup up to 7.55 ps under flat at slice outputs at SS (listed miss) | `make flat-timing`, run 26 |
+| top's own timing against flat at slice pins | within 5 ps | hold within 2.77 ps at FF; setup up to 7.55 ps under flat at slice outputs at SS (open, `signoff/pending`) | `make flat-timing`, run 26 |
 | slice port budgets | met in flat timing | every budget of every slice; the closest are slice 3's weight inputs (559 of 609 ps), partial sum outputs (521 of 562 ps) and partial sum inputs (500 of 562 ps) | `make flat-timing`, run 26 |
 | cells, slice | about 26,000 | 41,204 placed, 45,711 at sign-off with buffers and ties (`COLUMNS` = 2) | run 26 |
 | cells, top's own logic | about 14,000 | 29,462 placed, 32,692 at sign-off | run 26 |
@@ -130,7 +130,7 @@ says otherwise; the records give each stage.
 | engine power at TT | -- | 360.9 mW, 343.8 mW of it the SRAMs and the four slices (estimates) | run 26 |
 | ECO: outline, pins, pin order, placement | unchanged | unchanged; 6 cells added, 6 spares rewired, 0 removed, 0 resized, 0 moved; its 30 nets and the 46,342 beside them routed again | run 26 |
 | ECO slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +5.5 ps, hold +2.9 ps | run 26 |
-| ECO top | the frozen top's figures | SIGNOFF OPEN, 29 checks passed, the frozen top's figures (setup +8.0 ps, hold +2.2 ps, IR VDD 1.77%, power 361.3 mW); mutants 25 and 17 (listed miss) | run 26 |
+| ECO top | the frozen top's figures | SIGNOFF OPEN, 29 checks passed, the frozen top's figures (setup +8.0 ps, hold +2.2 ps, IR VDD 1.77%, power 361.3 mW); mutants 25 and 17 (open, `signoff/pending`) | run 26 |
 
 ## Using the repository
 
@@ -168,32 +168,30 @@ something, and the layout pictures.
 
 ## Open items
 
-Each miss of a sign-off run is a row of `signoff/pending` with its figure; the own checks' misses are listed here.
+Every miss, the own checks' included, is a row of `signoff/pending` with its figure and what is known of its cause.
+The rows are:
 
-- Mutants: the top's draw catches 25 of 30 against 26, in both top configurations; mutant 19 is caught by `make
-  bench`'s deal monitor, which the sign-off's mutant run cannot include, and 0, 2, 24 and 27 are equivalent
-  (*Mutant survivors*). Three checks have been tried on mutant 19: the first-read spread of `partial_49` (catches the
-  same change only in the read master's arbiter), the deal monitor (inside the design), and a comparison of every
-  run's port events with the change in a simulation copy, which found port timing moved in eight runs but no
-  property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
+- `dce_top:mutants:all` and `dce_top_eco:mutants:all`: the top's mutant draw. Mutant 19 (the generator's slice
+  arbiter) is caught by `make bench`'s deal monitor, which the sign-off's mutant run cannot include, and the other
+  survivors are equivalent (*Mutant survivors*). Three checks have been tried on mutant 19: the first-read spread of
+  `partial_49` (catches the same change only in the read master's arbiter), the deal monitor (inside the design),
+  and a comparison of every run's port events with the change in a simulation copy, which found port timing moved
+  but no property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
+- `flat-timing` and `flat-timing-eco`: the comparison of the top's own timing on the slice views with flat timing.
+  The own timing reads less setup slack than flat timing at SS at some slice outputs, most of them slice 3's, so the
+  error is on the safe side, while flat timing itself passes at every slice pin and hold agrees. `make model-check`
+  finds the slice views close in a wrapper with lumped loads, and the cause of the larger difference inside the top
+  has not been found (`runs/run26_flat_timing.txt`).
+- `model-check`: the top's views at its two reset ports, the only port bits that differ. Both ports' setup paths end
+  at a `set_max_delay` bound, which the view states as the path's delay and the check compares without clock
+  latency. The view is one Liberty for both modes with the larger setup and hold of the two (`views.tcl`, merge), so
+  its hold arcs are the shift mode's, where the reset ports are timed into their registers, while the check compares
+  each mode on its own. Whether the view or the check is to change is not decided (`runs/run26_model_check.txt`).
+
+Other open points:
+
 - Cell counts are 1.6 to 2.3 times the estimates at `COLUMNS` = 2, the lowest setting allowed (run record *Slice trial
   placement and the choice of COLUMNS*).
-- `make flat-timing` (and `make flat-timing-eco`) fails on its comparison of the top's own timing with flat timing at
-  SS: at 44 slice output pins, 31 of them slice 3's, the top's own timing on the slice's views reads up to 7.55 ps less
-  setup slack than flat timing, against a bar of 5 ps either way. The error is on the safe side, hold at FF agrees
-  within 2.77 ps, and flat timing itself passes at every slice pin. `make model-check` finds the slice's views within
-  2.32 ps in a wrapper with lumped loads; the cause of the larger difference inside the top has not been found
-  (`runs/run26_flat_timing.txt`).
-- `make model-check` fails on the top's views at its two reset ports. Setup at `ring_rst_n` reads 241 to 245 ps more
-  in the view than in the netlist's timing at SS (102 to 167 ps at TT and FF), and setup at `rst_n` at FF, in both
-  modes, 8.8 to 31.3 ps less, on the unsafe side. Both ports' setup paths end at a `set_max_delay` bound, which the
-  view states as the path's delay and check without clock latency, and which the check reports it cannot hold but
-  still counts. Hold at both ports has an arc in the view and no path in the netlist's functional timing, where the
-  SDC makes hold from the reset ports false. The view is one Liberty for both modes, with the larger setup and hold
-  of the two (`views.tcl`, merge), so its hold arcs are the shift mode's, where the reset ports are timed into their
-  registers, while the check compares each mode on its own. Every other port bit of the top's views agrees within
-  3.12 ps. Whether the view or the check is to change is not decided
-  (`runs/run26_model_check.txt`).
 - `make signoff` from an empty build folder does not yet fit a working day. Run 26 took 204, 89 and 196 min
   of wall time in its three parts, with the top's second ECO round run by hand between parts 2 and 3. The late
   change's slice ECO, the top's ECO route and the slice's sign-off run together overflowed the 48 GB of memory in
