@@ -232,6 +232,11 @@ The views hold at the pins under these rules:
   its delay to the synchronizer plus the flop's setup, without clock latency. The chip sets its own bound on it.
 - Output pins keep the pin capacitance that OpenSTA's timing model gives them (0.25 to 0.40 fF on the slice), which
   the clock-to-output tables already include, so clock-to-output is up to 1.1 ps pessimistic.
+- Clock-to-output tables are taken at lumped loads, and every output is driven by a small buffer (BUFx2 on the slice).
+  On a resistive net the buffer sees less than the net's whole capacitance, so the view is late on long nets. In run
+  26 the top's timing on the slice views read up to 7.55 ps less setup slack at slice outputs than flat timing, at
+  loads of 17 to 35 fF. The same holds for the clock pin, which the view presents as a lumped load, and cost about
+  1.9 ps at the top's buffer ahead of each slice.
 
 ``make model-check`` times each view in a one-instance wrapper against the level's own netlist and parasitics at
 input slews from 5 to 320 ps, two clock slews and three loads. Every view rests on the SRAMs' typical-only views, so

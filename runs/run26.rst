@@ -1,5 +1,5 @@
 Run 26: the top's clock tree on early views with the tree's clock wire
-=====================================================================
+======================================================================
 
 Run 26 rebuilds both levels from an empty build folder on a new machine, to build the top on slice views whose
 clock insertion is that of the routed slice. The slice's early views, which the top's synthesis, placement, clock tree
@@ -201,7 +201,8 @@ modes at SS and FF, setup +7.5 ps at SS and hold +2.2 ps at FF, with every slice
 slice 3's weight inputs (559 of 609 ps), partial sum outputs (521 of 562 ps) and partial sum inputs (500 of 562 ps).
 The top's own timing on the slices' views passes too. The check fails on its comparison of the two at SS: at 44 slice
 outputs, 31 of them slice 3's, the top's own timing reads up to 7.55 ps less setup slack than flat timing, against
-a bar of 5 ps. At FF the hold figures agree within 2.77 ps. The cause was not found in this run.
+a bar of 5 ps. At FF the hold figures agree within 2.77 ps. The cause is traced in *Own timing against flat timing at slice
+outputs* below.
 ``make flat-timing-eco`` gives the same on the ECO levels: flat setup +5.5 ps at SS and hold +2.2 ps at FF, every
 budget met, and the comparison failing at 45 slice outputs at SS, by up to 7.55 ps.
 
@@ -216,6 +217,34 @@ view is one Liberty for both modes, with the larger setup and hold of the two (`
 arcs are the shift mode's, where the reset ports are timed into their registers, while the check compares each mode
 on its own. Every other port bit agrees within 3.12 ps. This is the first run
 of the check on a finished top.
+
+Own timing against flat timing at slice outputs
+-----------------------------------------------
+
+After the run we loaded its sign-off databases at SS in the func mode as ``flow/checks/flat_timing.tcl`` loads them,
+in both views, and read the worst setup path through four of the failing outputs (``report_checks -through`` with
+slews and loads) and the load on every slice output's driver (``report_net``). These sessions are not part of
+``make``, and their figures are in ``runs/run26_boundary_paths.txt``.
+
+Every slice output is driven by the slice's output buffer, a BUFx2. On ``u_slice3/psum_data[27]`` (33.95 fF of the
+top's wire and a repeater) the view's arc gives 492.1 ps and a 243.9 ps edge at the pin, where flat timing has the
+buffer's own 81.0 ps and 226.5 ps. The own view reaches the first repeater 6.2 ps later with 10.6 ps more slew, and
+the repeater adds 1.4 ps. The view's tables are characterized at lumped loads, while the top's net has resistance
+that shields part of its capacitance from the buffer, so the view is slower on the top's longer nets:
+
+==========  =====  ===============  ===========
+load (fF)   pins   mean difference  beyond 5 ps
+==========  =====  ===============  ===========
+0 to 10     154    -2.96 ps         0
+10 to 20    84     -4.14 ps         6
+20 to 30    45     -4.88 ps         14
+30 to 40    25     -5.67 ps         24
+==========  =====  ===============  ===========
+
+All 44 failing outputs drive 17 to 35 fF. About 1.9 ps of every difference is in the clock. The top's buffer ahead
+of each slice drives the slice's clock pin as a lumped load in the view and the slice's clock net in flat timing,
+and reads 1.94 ps later in the own view at slices 0, 2 and 3. ``make model-check`` times the views with lumped loads
+only, which is why it agrees within 2.32 ps. The difference is on the safe side, and nothing was changed for it.
 
 Stage times
 -----------

@@ -178,10 +178,11 @@ The rows are:
   and a comparison of every run's port events with the change in a simulation copy, which found port timing moved
   but no property that the interface states broken (*Mutant survivors*, section *Mutant 19 at the ports*).
 - `flat-timing` and `flat-timing-eco`: the comparison of the top's own timing on the slice views with flat timing.
-  The own timing reads less setup slack than flat timing at SS at some slice outputs, most of them slice 3's, so the
-  error is on the safe side, while flat timing itself passes at every slice pin and hold agrees. `make model-check`
-  finds the slice views close in a wrapper with lumped loads, and the cause of the larger difference inside the top
-  has not been found (`runs/run26_flat_timing.txt`).
+  The own timing reads less setup slack than flat timing at SS at slice outputs with heavy loads, most of them slice
+  3's, so the error is on the safe side, while flat timing itself passes at every slice pin and hold agrees. The
+  slice's Liberty view is characterized at lumped loads, and its BUFx2 output buffers drive RC nets in the top, where
+  the wire resistance makes the real buffer faster than the view (`runs/run26.rst`, *Own timing against flat timing at
+  slice outputs*).
 - `model-check`: the top's views at its two reset ports, the only port bits that differ. Both ports' setup paths end
   at a `set_max_delay` bound, which the view states as the path's delay and the check compares without clock
   latency. The view is one Liberty for both modes with the larger setup and hold of the two (`views.tcl`, merge), so
