@@ -22,7 +22,7 @@ help:
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels, the slice through placement with its early sign-off and floorplan checks,
-# and the top's constraints on its synthesized netlist.
+# the top's constraints on its synthesized netlist, and the bench at the other COLUMNS settings.
 ci:
 	bash scripts/ci_steps.sh
 

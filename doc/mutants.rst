@@ -216,3 +216,23 @@ So every way with a fill in flight is also pinned, and the exclusion is redundan
 simulation copy of the lookup that flagged an in-flight way without a pin raised no flag in any run, while about
 59,000 corner lookups met a set with a way in flight. The exclusion stays in the design as a second guard and needs
 no bench run of its own. It would become live if pins were ever released before the replay read.
+
+Faults that show only at another COLUMNS setting
+------------------------------------------------
+
+The sign-off draws its mutants from the RTL at the package's ``COLUMNS``, which is 2. Some one-line faults are the
+same logic there and differ only at another setting, which *Interface of guangxi-dce* allows from 2 to 4. One such
+fault is the partial sum collector's column compare with ``COLUMNS + 1`` in place of ``COLUMNS - 1``. The column
+counter is ``COLUMN_BITS`` wide, and the constant is cut to that width:
+
+- at ``COLUMNS`` = 2 the counter has one bit, and ``COLUMNS + 1`` = 3 and ``COLUMNS - 1`` = 1 are both 1 in one bit,
+  so the compare and every output are unchanged, and no run at this setting can show the fault;
+- at ``COLUMNS`` = 4 the counter has two bits, and ``COLUMNS + 1`` = 5 is 1 in two bits, so a pixel closes after two
+  beats instead of four: the first output word holds the pixel's first two columns in its upper half and older beats
+  in its lower half, the pixel's last two beats close a second word that holds the whole pixel in the place of the
+  slice's next one, and every later word of the slice is out of step.
+
+``make bench-columns`` builds the bench at ``COLUMNS`` 3 and 4 from a copy of the package with that setting, and
+runs the twelve runs against the partial sums that the reference model gives at that setting; CI holds every run
+to a pass at both settings. ``make bench-columns-fault`` runs them at 4 on a copy of the collector with the fault, and every run fails,
+at its first output word. Both run in CI. The late change's copy is not run at the other settings.

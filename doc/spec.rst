@@ -660,6 +660,10 @@ Run                 Case
 ``registers``       every register through the ring, unused addresses and a start written while busy
 ==================  ==========================================================================================
 
+The design is built at ``COLUMNS`` = 2, where some one-line faults are the same logic as the design. The testbench
+therefore also runs all twelve runs at ``COLUMNS`` 3 and 4, built from a copy of the package with that setting and
+checked against the partial sums that the reference model gives at that setting (``make bench-columns``, in CI).
+
 Sign-off of each level is the installed ``signoff`` command, configured in ``signoff/dce_slice.toml`` and
 ``signoff/dce_top.toml``. CI runs its lock, design and bench checks on every landing, with mutants and later coverage,
 its early check on each level, and the flow through global placement of the slice. A short script in CI holds the

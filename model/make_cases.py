@@ -402,10 +402,27 @@ def set_load(layer):
     return max(sets.values()) if sets else 0
 
 
+def write_psums(directory, name, layer):
+    with open(os.path.join(directory, f"{name}.psum.hex"), "w") as f:
+        f.write(HEADER)
+        f.writelines(f"{word:032x}\n" for _, word, _ in dm.psum_words(layer))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench's layer cases")
     parser.add_argument("directory", nargs="?", default="tests/cases")
+    parser.add_argument("--columns", type=int, choices=(2, 3, 4),
+                        help="write only the partial sums, at this COLUMNS instead of the package's; the other "
+                             "files of a case do not depend on COLUMNS")
     args = parser.parse_args()
+    if args.columns is not None:
+        dm.COLUMNS = args.columns
+        os.makedirs(args.directory, exist_ok=True)
+        for index, spec in enumerate(CASES):
+            name, layer = build(index, spec)
+            write_psums(args.directory, name, layer)
+        print(f"{len(CASES)} partial sum files at COLUMNS = {args.columns} in {args.directory}")
+        return
     for index, spec in enumerate(CASES):
         name, layer = build(index, spec)
         lookups, compulsory, distinct = write(args.directory, name, layer, index)

@@ -148,6 +148,11 @@ module dce_tb;
   logic [167:0] line_image [0:4095];
   logic [35:0]  reads_image [0:4095];
 
+  // Partial sums depend on COLUMNS, and the cases hold them at the package's setting. A run at another setting names
+  // the folder where the model wrote that setting's partial sums, with +psum_dir=FOLDER/ (make bench-columns).
+  string psum_dir = "tests/cases/";
+  initial void'($value$plusargs("psum_dir=%s", psum_dir));
+
   function automatic layer_case_t read_case(string name);
     layer_case_t c;
     $readmemh({"tests/cases/", name, ".cfg.hex"}, cfg_image);
@@ -563,7 +568,7 @@ module dce_tb;
 
   task automatic start_layer(string name, layer_case_t c);
     logic [31:0] status;
-    $readmemh({"tests/cases/", name, ".psum.hex"}, psum_image);
+    $readmemh({psum_dir, name, ".psum.hex"}, psum_image);
     $readmemh({"tests/cases/", name, ".lines.hex"}, line_image);
     for (int k = 0; k < c.pixels; k++) expect_queue.push_back({k == c.pixels - 1, psum_image[k]});
     for (int k = 0; k < c.line_count; k++) begin
@@ -830,7 +835,8 @@ module dce_tb;
     int seed = 1;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    $display("test %s seed %0d period %0.3f ns COLUMNS %0d partial sums from %s", test, seed, period_ns,
+             dce_pkg::COLUMNS, psum_dir);
     fork
       begin
         #(40000.0 + (test == "registers" ? 50000.0 : 0.0) + (test == "workload" ? 30000 : 20000) * period_ns +

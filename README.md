@@ -136,8 +136,9 @@ says otherwise; the records give each stage.
 
 | Command | What it does |
 |---|---|
-| `make test` (same as `make ci`) | the CI: `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice through placement with `signoff run --early`, the floorplan check and its fault test, the top's synthesis with `signoff run --early`, and the fault test of the clock insertion comparison |
+| `make test` (same as `make ci`) | the CI: `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice through placement with `signoff run --early`, the floorplan check and its fault test, the top's synthesis with `signoff run --early`, the fault test of the clock insertion comparison, and the bench at `COLUMNS` 3 and 4 with its fault test |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench-columns` | builds the testbench at `COLUMNS` 3 and 4 (a copy of the package) and runs its twelve runs against the model's partial sums at each setting; `make bench-columns-fault` shows every run failing at 4 on a partial sum collector whose fault is the same logic as the design at 2 (*Mutant survivors*, section *Faults that show only at another COLUMNS setting*) |
 | `make model` | the Murphi models of the slice's cache protocol (needs rumur, not run in CI) |
 | `make slice-place`, `make slice-views` | the slice's flow through placement, and its LEF and Liberty views (from the final database, or from the placed one with `VIEW_STAGE=4_place`) |
 | `make top-place` | the top's flow through placement, on the slice's views |
@@ -208,3 +209,6 @@ Other open points:
   database at every stage; the top's clock-tree stage was repeated with the same database, but its whole flow was
   built once.
 - `signoff run --release` has not been run, because the top has open items.
+- `make eco-cases` fails: it compares the late change's case folder with what the patched generator writes, and the
+  folder also holds `tests/cases/insertion`, the clock insertion figures that the generator does not write. The
+  check is not part of CI or of `make signoff`.
